@@ -8,13 +8,14 @@ export THREADS
 REPAIR_TIMING ?= 1
 export REPAIR_TIMING
 
+PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_TCL := flow/settings.tcl flow/libraries.tcl flow/setup.tcl
 
 .PHONY: all model cases bench unit design-json synth floorplan pdn global_place place image early \
-	check-floorplan ci-flow signoff-ci place_repair cts route final clean
+	check-floorplan ci-flow signoff-ci place_repair cts global_route route final views signoff clean
 
 all: place_repair
 
@@ -33,6 +34,9 @@ else
 cases bench:
 	@echo "tb/bench.mk is not there yet"; exit 1
 endif
+
+# Scan shift simulation of a gate netlist
+include tests/scan/scan.mk
 
 # design.json lists every RTL and bench file in a fixed order
 design-json:
@@ -99,18 +103,30 @@ ci-flow: $(BUILD)/place.odb
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
 
-# Clock tree and routing, not yet part of CI
-$(BUILD)/cts.odb: $(BUILD)/place_repair.odb flow/cts.tcl
+# Clock tree, routing and the final database
+$(BUILD)/cts.odb: $(BUILD)/place_repair.odb flow/cts.tcl flow/clock_balance.tcl
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	head -4 $(BUILD)/reports/cts_timing.txt
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl
-	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/global_route.tcl
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+	head -3 $(BUILD)/reports/global_route_timing.txt
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
+	grep "Total number of violations" $(LOGS)/detail_route.log | tail -1
+
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ > $(LOGS)/stream_gds.log 2>&1 || (tail -20 $(LOGS)/stream_gds.log; exit 1)
+	tail -1 $(LOGS)/stream_gds.log
 
 cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
-
-final:
-	@echo "the final stage (fill, GDS and views) has no script yet"; exit 1
+final: $(BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD)
@@ -121,3 +137,25 @@ unit:
 	bash tests/unit/receive/run.sh
 	$(MAKE) -C tests/unit/ord_engine
 	$(MAKE) -C tests/unit/responder CRC=rtl
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views
+$(VIEWS)/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/views_slow.log 2>&1 || (tail -20 $(LOGS)/views_slow.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_typical.lib: $(BUILD)/final.odb flow/views.tcl
+	VIEW_CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_typical.log 2>&1 || (tail -20 $(LOGS)/views_typical.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_fast.lib: $(BUILD)/final.odb flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || (tail -20 $(LOGS)/views_fast.log; exit 1)
+
+views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	ls -l $(VIEWS)
+
+# Whole sign-off: every check of the command, then the project's own scripts. It rebuilds
+# everything from synthesis to GDS first, so it takes hours and runs outside CI.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+signoff: views
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1; tail -60 $(LOGS)/signoff.log
+	bash scripts/own_checks.sh > $(LOGS)/own_checks.log 2>&1; status=$$?; cat $(LOGS)/own_checks.log; exit $$status

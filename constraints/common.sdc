@@ -32,7 +32,11 @@ set scan_outputs_reg_clk [get_ports {scan_out[16]}]
 set test_inputs [get_ports {scan_en test_mode}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without a driving cell, because a parent that reads
+# them adds its own and would otherwise count the driver twice
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

@@ -1,4 +1,5 @@
 # Clock trees for clk and reg_clk, then timing repair against the built tree
+set both_corners 1
 source flow/setup.tcl
 load_stage place_repair
 timing_setup
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable -balance_levels
 
 # A leaf of the free-running clk tree: up through buffers only, to the clk port
 proc free_leaf {net} {
@@ -39,7 +40,7 @@ proc free_leaf {net} {
   return 0
 }
 
-# Each macro joins the leaf net of its nearest register on that tree
+# Each macro joins the leaf net of the register nearest its clock pin on that tree
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [free_leaf [[$inst findITerm CLK] getNet]]} {
@@ -47,26 +48,47 @@ foreach inst [$block getInsts] {
   }
 }
 foreach pin $macro_pins {
-  lassign [[$pin getInst] getLocation] x y
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest [lindex [lsort -real -index 0 [lmap entry $flops {
     list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
   }]] 0 1]
   $pin connect [[$nearest findITerm CLK] getNet]
 }
 
-# Port budgets now count from the tree's mean arrival
+# Gated branches are trimmed to the latest one, so the port registers in them clock
+# close to the tree's mean arrival
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+
+# Port budgets now count from the tree's mean arrival, which is measured with wire
+# estimates, so parasitics come before the constraints
+estimate_parasitics -placement
 timing_setup
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin 0.01
+# Setup is repaired at the slow corner and hold at the fast one. The margin leaves room
+# for the wire estimate's error against extraction.
+repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
+estimate_parasitics -placement
+set reports $build_dir/reports
+sta::redirect_file_begin $reports/cts_timing.txt
 report_wns
 report_tns
 report_worst_slack -min
 report_clock_skew
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1
+sta::redirect_file_end
+
+report_wns
+report_tns
+report_worst_slack -min
 
 save_stage cts

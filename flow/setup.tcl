@@ -4,14 +4,30 @@ source flow/libraries.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
 
-# Views at the slow corner
+# Views: the slow corner up to placement, slow for setup and fast for hold once the
+# tree is built (a stage sets both_corners before it sources this file), and one
+# named corner for each timing view (view_corner)
 source $platform_dir/liberty_suppressions.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
+if {[info exists view_corner]} {
+  foreach lib [concat [set ${view_corner}_libs] $macro_libs] {
+    read_liberty $lib
+  }
+} elseif {[info exists both_corners]} {
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
 }
 
 proc load_stage {stage} {

@@ -52,12 +52,33 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each through reset_sync into its own domain"
 
-# In shift mode test_mode bypasses reset_sync, so the tester drives the resets as data
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test mode drives both resets straight from the tester, synchronous to the shift clocks"
+# Output bits that the formats fix
+[[allow]]
+what = "constant_output"
+names = ["hrd_data[107]", "hrd_data[108]", "hrd_data[109]", "hrd_data[110]", "hrd_data[111]"]
+reason = "descriptor length bits 11 to 15 are 0, because a descriptor reads one FPDU's payload of at most 2,034 bytes"
+
+[[allow]]
+what = "constant_output"
+names = ["hrd_data[112]", "hrd_data[113]", "hrd_data[114]", "hrd_data[115]", "hrd_data[116]", "hrd_data[117]", "hrd_data[118]", "hrd_data[119]"]
+reason = "reserved descriptor field, sent as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["hrd_data[127]"]
+reason = "tag bit 7 is the top context bit, 0 with four response contexts"
+
+[[allow]]
+what = "constant_output"
+names = ["pl_desc_data[112]", "pl_desc_data[113]", "pl_desc_data[114]", "pl_desc_data[115]", "pl_desc_data[116]"]
+reason = "reserved placement descriptor field, sent as 0"
+
+# Completion beats are placed from the descriptor's address and length, which give the
+# same lanes as hc_tkeep, so the block does not read it
+[[allow]]
+what = "unread_input"
+names = ["hc_tkeep"]
+reason = "the valid lanes of a completion beat follow from its descriptor's address and length"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

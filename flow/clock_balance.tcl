@@ -1,0 +1,128 @@
+# Latency trim after the tree. The builder balances clock-gated branches against the
+# free-running tree only roughly (their means spread over 80 ps at SS), and the port
+# registers sit in several such branches. Each branch whose mean is early gets delay
+# buffers at its root, so every branch comes within a step of the latest one.
+
+# Branch roots: the clock pin of each gate, and the input of each buffer whose whole
+# subtree is free-running while its parent net also feeds a gate
+proc subtree_has_gate {net} {
+  global clock_gate_below
+  if {[info exists clock_gate_below($net)]} {
+    return $clock_gate_below($net)
+  }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set found 1
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL" && [subtree_has_gate [$output getNet]]} {
+        set found 1
+      }
+    }
+  }
+  set clock_gate_below($net) $found
+  return $found
+}
+
+proc branch_roots {net} {
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      lappend roots $iterm
+    } elseif {[string match BUF* $name] || [string match INV* $name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      if {[subtree_has_gate $output]} {
+        set roots [concat $roots [branch_roots $output]]
+      } else {
+        lappend roots $iterm
+      }
+    }
+  }
+  return $roots
+}
+
+# The branch root above a register's clock pin
+proc root_of {iterm roots_by_name} {
+  upvar $roots_by_name roots
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    foreach pin_name {CLK A} {
+      set input [$driver findITerm $pin_name]
+      if {$input ne "NULL" && [info exists roots([$input getName])]} {
+        return [$input getName]
+      }
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc branch_means {clock roots_by_name corner} {
+  upvar $roots_by_name roots
+  estimate_parasitics -placement
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set root [root_of [sta::sta_to_db_pin $pin] roots]
+    if {$root eq ""} continue
+    dict lappend sums $root [dict get $corners $corner]
+  }
+  return [dict map {root values} $sums {
+    expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+}
+
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm clk] getNet]
+array set roots {}
+foreach iterm [branch_roots $clock_port_net] {
+  set roots([$iterm getName]) $iterm
+}
+puts "Clock balance: [array size roots] branch roots"
+
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set step_ps 18
+set trim_buffer BUFx4f_ASAP7_75t_L
+set trim_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set means [branch_means clk roots slow]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set inserted 0
+  dict for {root mean} $means {
+    set count [expr {int(($latest - $mean) / $step_ps)}]
+    set iterm $roots($root)
+    lassign [[$iterm getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $trim_buffer -load_pins [sta::find_pin [$iterm getName]] \
+        -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+        -buffer_name clock_trim_$trim_count -net_name clock_trim_net_$trim_count
+      incr trim_count
+      incr inserted
+    }
+  }
+  puts [format "Clock balance: round %d, branch means %.0f to %.0f ps, %d buffers" $round \
+    [tcl::mathfunc::min {*}[dict values $means]] $latest $inserted]
+  if {$inserted == 0} break
+}

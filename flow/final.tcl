@@ -1,0 +1,24 @@
+# Fill, supplies, final database and the netlist, DEF and SDC that go with it
+set both_corners 1
+source flow/setup.tcl
+load_stage route
+
+# The mean clock arrival that the port budgets count from is measured with wire
+# estimates, so parasitics come before the constraints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+timing_setup
+set_propagated_clock [all_clocks]
+
+# Fillers only: decap cells placed after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+write_sdc -no_timestamp $build_dir/final.sdc

@@ -1,0 +1,45 @@
+# Global route, timing repair on the routed estimate, antenna repair
+set both_corners 1
+source flow/setup.tcl
+load_stage cts
+
+# The mean clock arrival that the port budgets count from is measured with wire
+# estimates, so parasitics come before the constraints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+timing_setup
+set_propagated_clock [all_clocks]
+layer_setup
+
+# Lower layers carry the cell pins and rails, so they keep half their tracks free
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.25
+set reports $build_dir/reports
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+# ASAP7's LEF has no antenna rules, so this finds nothing today, but it stays in the flow
+repair_antennas
+check_antennas
+
+estimate_parasitics -global_routing
+sta::redirect_file_begin $reports/global_route_timing.txt
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1
+sta::redirect_file_end
+
+report_wns
+report_tns
+report_worst_slack -min
+
+save_stage global_route
