@@ -15,6 +15,14 @@ Each finding is covered by a run of the top-level testbench (``workload``,
 ``reset_core``, ``reset_reg``, ``registers``, ``passthrough``) or by a flow
 run.
 
+Where the fault can be put back into a copy of the RTL in a few lines, the
+named run was checked to fail on that copy. For R4 a context whose completion
+pulse is high is counted as active, for R6 the response-last event is raised
+when the last beat leaves the receive queue instead of at the ``pl_``
+handshake, and for C1 the lookup uses the head entry. Each run passes on the
+RTL and fails on its copy. The R4 and R6 cases were added for this, because
+the runs as first written also passed on those copies.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 34 18
@@ -34,8 +42,9 @@ run.
      - Staging is one pool of 16 blocks of 8 beats, beat parity kept.
        Contexts still waiting on an older context of their QP hold at most
        three blocks between them.
-     - ``staging``, ``workload`` (single-QP phase, ``tx_beats_pct`` at
-       least 95)
+     - ``staging`` (one QP, eight 16 KiB reads back to back, ``tx_`` busy
+       at least 95% of the phase), ``workload`` (``tx_beats_pct`` at least
+       95 as a sign-off goal)
    * - R2
      - QP 7 at ORD 1 posts read B while read A is outstanding. B was to wait
        in the QP word, which has no room for its STag, TO and length, so B's
@@ -44,7 +53,8 @@ run.
      - An accepted post is written at once into a free ORT entry and linked
        at its QP's tail. A granted bit per entry, in flip-flops, says whether
        it counts against ORD.
-     - ``ordering``
+     - ``ordering`` (QP 41 at ORD 1 posts two reads, both are granted in
+       order and placed good)
    * - R3
      - QPs 1 to 32 hold all 256 ORT entries. QP 0 posts and waits in its own
        word for table space, which is freed only by other QPs' events, so QP
@@ -53,7 +63,8 @@ run.
      - A post never waits for space. ``sq_req_ready`` is low while the free
        entries do not exceed the posts in the ordering pipeline, and posts
        wait only for ORD, in their own entry.
-     - ``ordering``
+     - ``ordering`` (QPs 1 to 16 hold all 256 entries, the post from QP 0
+       is taken only after a read completes, then granted)
    * - R4
      - Context 0 completes a QP 12 read in the cycle in which context 1
        loads the next QP 12 request and records context 0 as the one to wait
@@ -63,7 +74,9 @@ run.
      - At load a context records the youngest other active context of its
        QP and leaves out any context whose completion pulse is asserted in
        that cycle.
-     - ``requests``
+     - ``requests`` (three requests on QP 12, the second swept over 32
+       cycles across the first one's completion, with the first read in
+       context 0 and again in context 1)
    * - R5
      - Three read posts fill bank 0's two-entry write buffer, then one-beat
        requests for QPs 0, 4, 8 and 12 (all bank 0) arrive. Write-backs
@@ -74,7 +87,9 @@ run.
        holds ``NUM_CONTEXTS`` + 3 entries with read bypass, other events are
        held off a bank with more than two entries in use, and the bypass
        compares are made a cycle ahead.
-     - ``requests`` (``request_latency_cycles`` at most 10)
+     - ``requests`` (posts on QPs 16, 20 and 24, then requests on QPs 0, 4,
+       8 and 12 at four offsets, each descriptor at most 10 cycles after its
+       request)
    * - R6
      - A read's last segment passes its CRC and the fence behind it is
        released a few cycles later, while ``pl_tready`` is held low for 200
@@ -83,7 +98,9 @@ run.
      - serious
      - The response-last event (pop, count down, grant, fence release) is
        raised by the ``pl_`` handshake of the segment's last beat.
-     - ``ordering``
+     - ``ordering`` (QP 42, fence behind a 100-byte read whose segment is
+       checked while ``pl_tready`` is low for 200 cycles, no release before
+       the last beat is taken)
    * - R7
      - ``rst_n`` falls while the host owes completions. After the sweep a
        new descriptor reuses a tag, and the stale completion goes to the peer
@@ -92,7 +109,9 @@ run.
      - ``rst_n`` is the AXI reset of every core-clock interface, so the host
        drops its completions with our reset. A completion whose tag has no
        outstanding descriptor is dropped with event 6.
-     - ``reset_core``, ``errors`` (stray completion)
+     - ``reset_core`` (core reset with completions owed, then new reads
+       reuse the tags), ``errors`` (stray completions give event 6 and send
+       nothing)
    * - R8
      - The placement engine drives ``pwb_in_valid`` every cycle and
        ``rst_n`` is low for ten cycles. The reset clears the pass-through
@@ -101,7 +120,9 @@ run.
      - serious
      - ``pwb_pipe`` takes no reset. Its registers load every cycle (data
        gated by valid), so the latency is exactly 2 through any reset.
-     - ``reset_core`` (pass-through busy every cycle)
+     - ``reset_core`` and ``passthrough`` (core resets of 4, 10 and 20
+       cycles with ``pwb_in_valid`` high every cycle, every beat out 2
+       cycles later)
    * - R9
      - With the channel at 0.30 to 0.45 of the width of a 270 x 180 um core,
        the QP banks and queue pair need 87 um (122 um with halos) west of it
@@ -112,7 +133,9 @@ run.
        QP banks, queue pair and ORT along the north edge (about 140 um) and
        both staging pairs along the south edge (about 182 um). The floorplan
        script checks the row widths before placing.
-     - First floorplan run, and the floorplan target check in CI
+     - ``scripts/check_floorplan.py`` in CI (every macro east of the
+       channel, flush with its edge, no overlap, keep-outs), and the row
+       check of ``flow/floorplan.tcl`` before placing
    * - R10
      - 128 / ``NUM_CONTEXTS`` is 42.7, 25.6 or 21.3 beats for 3, 5 or 6
        contexts, and odd regions put both ends of a wrap in one bank.

@@ -11,7 +11,7 @@ import reference as m  # noqa: E402
 
 # Record opcodes, as decoded by tb/tb_sundress_rre.sv
 END, RXRAW, TXEXP, POST, FENCE, RXSEG, WAIT, IDLE, INITWAIT = range(9)
-REGW, REGR, EVENT, READY, RESET, STRAY, MARK, HOSTLAT, PWB = range(9, 18)
+REGW, REGR, EVENT, READY, RESET, STRAY, MARK, HOSTLAT, PWB, VALID = range(9, 19)
 
 # Register word addresses
 REG_ID = 0x00
@@ -105,6 +105,9 @@ class Case:
 
     def pwb(self, percent_valid):
         self.add(PWB, a=percent_valid)
+
+    def expect_valid(self, ports):
+        self.add(VALID, a=ports)
 
     def mark(self, start, check_tx=0, figures=False, check_rx=0):
         flags = (1 if check_tx else 0) | (2 if figures else 0) | (4 if check_rx else 0)
@@ -354,6 +357,21 @@ def ordering(case):
     case.ready(PL, 0)
     case.idle()
 
+    # R6 again with a read whose one segment is received and checked in full while pl_ is
+    # stalled, then one more read on the QP, which must not release the fence a second time
+    read = case.post(42, 100)
+    case.idle()
+    case.fence(42)
+    case.ready(PL, 100)
+    case.respond(read)
+    case.wait(200)
+    case.expect_valid(PL)
+    case.ready(PL, 0)
+    case.idle()
+    read = case.post(42, 40)
+    case.respond(read)
+    case.idle()
+
     # C1: next read's segments arrive before the last beat of the previous one is placed
     case.open_qp(43, ird=4, ord_limit=2)
     first = case.post(43, 1500)
@@ -363,6 +381,18 @@ def ordering(case):
     case.respond(first)
     case.respond(second)
     case.wait(120)
+    case.ready(PL, 0)
+    case.idle()
+
+    # C1 with two short reads, both looked up while the first one's beat waits on pl_
+    first = case.post(43, 100)
+    second = case.post(43, 60)
+    case.idle()
+    case.ready(PL, 100)
+    case.respond(first)
+    case.respond(second)
+    case.wait(120)
+    case.expect_valid(PL)
     case.ready(PL, 0)
     case.idle()
 
@@ -387,6 +417,45 @@ def ordering(case):
     case.respond(read)
     case.idle()
     case.fence(44)
+    case.idle()
+
+    # The answer queue is full while sq_rel_ready is low, so response-last events wait and
+    # fill the done buffer of ort_match. The QPs are odd, and the even QP below each is
+    # closed, so a done that lands on the wrong QP leaves a post waiting.
+    done_qps = [47, 49, 51, 53, 55]
+    for qp in done_qps:
+        case.open_qp(qp, ird=1, ord_limit=1)
+    first = [case.post(qp, 8) for qp in done_qps]
+    case.wait(60)
+    second = [case.post(qp, 12) for qp in done_qps]
+    case.wait(30)
+    case.ready(SQ_REL, 100)
+    for qp in range(56, 60):
+        case.fence(qp)
+    case.wait(40)
+    for read in first:
+        case.respond(read)
+    case.wait(150)
+    case.ready(SQ_REL, 0)
+    for read in second:
+        case.respond(read)
+    case.idle()
+
+    # Posts keep arriving while one-beat segments are checked, so table writes meet lookups
+    # and entries are taken and freed in one cycle. Back to back, the posts fall into step
+    # with the lookups and never meet them, hence the gaps.
+    for qp in range(17, 25):
+        case.open_qp(qp, ird=1, ord_limit=16)
+    first = [case.post(qp, 8) for qp in range(17, 21) for _ in range(4)]
+    case.idle()
+    case.ready(SQ_REQ_GAPS, 50)
+    for read in first:
+        case.respond(read)
+    second = [case.post(qp, 4 + 4 * n) for qp in range(21, 25) for n in range(6)]
+    case.idle()
+    case.ready(SQ_REQ_GAPS, 0)
+    for read in second:
+        case.respond(read)
     case.idle()
 
     # R3: table full, a post from an idle QP waits for the first free entry
@@ -434,6 +503,17 @@ def requests(case):
         case.request(12, 4)
         case.idle(3000)
 
+    # R4 again with the finishing read in context 1. A read on QP 4 takes context 0 and ends
+    # first, so the second QP 12 request can load context 0 in the cycle in which context 1
+    # completes the first, and the third then loads context 1. The second request is swept
+    # across that cycle.
+    for delay in range(58, 90):
+        case.request(4, 4)
+        case.request(12, 4)
+        case.request(12, 4, gap=delay)
+        case.request(12, 4)
+        case.idle(3000)
+
     # IRD counts back down once responses are sent
     for _ in range(3):
         for _ in range(4):
@@ -461,6 +541,26 @@ def requests(case):
             case.reg_write(REG_QP_INDEX, qp)
             case.reg_read(REG_QP_STATE_LO, case.model.qps[qp].msn << 7, 0xFF << 7)
             case.reg_read(REG_QP_STATE_HI, (1 << 31) | (2 << 24) | (1 << 19), 0xFFFFFF00)
+
+    # A response segment on bank 1 puts its lookup and response-last events in the bank's
+    # write buffer just as a burst of requests on eight more QPs of the bank arrives. We
+    # sweep the burst over 16 cycles, because only some offsets make the buffer fill to its
+    # last entry, and a miscount of entries in use then loses a QP word.
+    burst = [145 + 4 * n for n in range(8)]
+    poster = 181
+    for qp in burst:
+        case.open_qp(qp, ird=4, ord_limit=1)
+    case.open_qp(poster, ird=1, ord_limit=4)
+    for gap in range(16):
+        read = case.post(poster, 8)
+        case.idle()
+        case.respond(read)
+        for index, qp in enumerate(burst):
+            case.request(qp, 4, gap=gap if index == 0 else 0)
+        case.idle()
+    for qp in burst:
+        case.reg_write(REG_QP_INDEX, qp)
+        case.reg_read(REG_QP_STATE_LO, case.model.qps[qp].msn << 7, 0xFF << 7)
 
     # After the bursts, Read Responses on the QPs of one bank still arrive at line rate
     for bank in range(4):
@@ -503,6 +603,16 @@ def staging(case):
     case.request(31, 5000)
     case.idle()
     case.ready(TX | HRD, 0)
+
+    # tx_ stalls while the host fills the pool, so every staging block holds data at once.
+    # Otherwise data leaves soon after it lands and an address fault in the upper half
+    # of the pool goes unseen.
+    case.ready(TX, 100)
+    for _ in range(2):
+        case.request(30, 16384)
+    case.wait(400)
+    case.ready(TX, 0)
+    case.idle()
 
     # smallest MULPDU and a write outside the range
     case.set_mulpdu(63)
@@ -600,10 +710,13 @@ def errors(case):
     case.fence(5)
     case.idle()
 
-    # CRC error on a Read Response moves the QP to error and flushes it
+    # CRC error on a Read Response moves the QP to error and flushes it. The fence waiting
+    # behind the reads is answered by that flush, and the close further down must not
+    # answer it again.
     first = case.post(9, 1500)
     second = case.post(9, 400)
     case.idle()
+    case.fence(9)
     case.respond(first, bad_crc_segment=1)
     case.idle()
     case.respond(second)

@@ -1,4 +1,4 @@
-include = "signoff/sundress_rre.limits.toml"
+include = ["signoff/sundress_rre.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]

@@ -23,6 +23,7 @@ module tb_sundress_rre;
   localparam int OP_MARK = 15;
   localparam int OP_HOSTLAT = 16;
   localparam int OP_PWB = 17;
+  localparam int OP_VALID = 18;
 
   localparam int PROGRAM_SIZE = 8192;
   localparam int POSTS = 4096;
@@ -1250,6 +1251,16 @@ module tb_sundress_rre;
     end
   endtask
 
+  // A valid must not wait for its ready, so one held back by a stall must be up by now
+  task automatic check_valid(input int ports);
+    string names [6] = '{"tx_tvalid", "hrd_valid", "pl_desc_valid", "pl_tvalid", "sq_rel_valid", "ev_valid"};
+    logic [5:0] valid;
+    valid = {ev_valid, sq_rel_valid, pl_tvalid, pl_desc_valid, hrd_valid, tx_tvalid};
+    for (int port = 0; port < 6; port++) begin
+      if (ports[port] && !valid[port]) fail($sformatf("%s is low while its data waits for ready", names[port]));
+    end
+  endtask
+
   function automatic bit all_done();
     return rx_queue.size() == 0 && !rx_active && !rx_valid_q && sq_queue.size() == 0 && !sq_active
            && host_jobs.size() == 0 && tx_pending == 0 && tx_packet_beats == 0 && descriptor_expect.size() == 0
@@ -1424,6 +1435,7 @@ module tb_sundress_rre;
         OP_MARK: mark_record(index);
         OP_HOSTLAT: host_latency = int'(field_b(index));
         OP_PWB: pwb_percent = int'(field_a(index));
+        OP_VALID: check_valid(int'(field_a(index)));
         default: begin
           fail($sformatf("bad record %0d in %s", index, path));
           finish_run();

@@ -1,0 +1,161 @@
+Mutant survivors before RTL freeze
+==================================
+
+The mutant draw on the RTL and testbench of commit 9be2a90 met both bars but
+left four survivors::
+
+    all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+    survivor 8 (all): rtl/ord_engine.sv:321: bit 0 of 'wb_used[bank] + {3'd0, wb_valid[bank][slot]}' stuck at 0
+    survivor 10 (all): rtl/irq_fifo.sv:159: g_ctx[0].u_resp_ctx.busy stuck at 1 in '!ctx_idle[index] && !ctx_done[index]'
+    survivor 24 (all): u_ort_match.u_align.main[1] stuck at 0 in 'memwr_v2', in the logic of u_ort_match.done_slot
+    survivor 94 (control): rtl/ord_engine.sv:813: bit 0 of a constant inverted in 'if (word.fence_pending) begin'
+
+Every answer below is a change to the test programs (``make cases``) or the
+testbench, never to the RTL. We ran each mutant again on the mutated bench
+that signoff builds, with ``+signoff_mutant=N``, before the full draw was
+repeated.
+
+Mutant 94 keeps ``fence_pending`` set after a response-last event has
+released the fence. Nothing showed it, because no run used the QP again. The
+``ordering`` run now posts one more read on QP 42 after its R6 fence has been
+released, and the mutant answers the fence a second time::
+
+    ERROR cycle 1762: unexpected send queue answer kind 1 on QP 42
+
+Mutant 8 drops bit 0 of the running count after slots 0 to 2 of bank 1's
+write buffer, so one or three entries there count one too few. ``req_hold``
+then rises a cycle late, and a burst of requests can need one entry more than
+the buffer holds. The bursts of the ``requests`` run never filled a buffer
+past five entries. We looked for a pattern with random bank 1 traffic on a
+copy of the RTL with the same change, and found it in one of 41 programs: a
+segment's lookup and response-last events enter bank 1 just as a burst of
+requests on eight more QPs of the bank arrives. The ``requests`` run now
+sweeps such a burst over 16 offsets and reads back the eight MSNs, and the
+mutant loses a QP word::
+
+    ERROR cycle 40917: register 12 reads 00000700, expected 00000800 under mask 00007f80
+
+Mutant 24 changes the write of ``done_slot[1]`` in a cycle that pops the done
+buffer. We think no input can show it. That entry is read only if a push and
+a pop meet while the buffer holds two dones, and the credit of two, taken when
+a done leaves the receive queue and returned when ``ord_engine`` takes it,
+means that no third done can be on ``pl_`` then. The ``ordering`` run now
+fills the buffer (five responses complete while the answer queue is full), so
+the other writes of ``done_slot`` are checked.
+
+Mutant 10 counts an idle context 0 as an active context of its last QP. We
+think no input can show it either. A request always loads the lowest idle
+context, so context 0 is idle only when it is the context being loaded, and a
+context never waits for itself. Context 0 could only hide an older active
+context of the same QP, and that context must have completed before context 0
+could.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (commit 9be2a90)
+     - after (new cases)
+   * - all
+     - 27 of 30 caught, survivors 8, 10, 24
+     - 28 of 30 caught, survivors 10, 24
+   * - control
+     - 19 of 20 caught, survivor 94
+     - 20 of 20 caught
+
+The commands were ``signoff run signoff/sundress_rre.toml --only
+design,bench,mutants -j 4`` for the figures before, and the same with a copy
+of the configuration that also includes ``signoff/coverage.toml`` for the
+figures after, which does not change the mutants check.
+
+Second draw
+-----------
+
+We also drew with ``--seed 2``, which left five survivors on the programs
+above. Two of them had cheap answers:
+
+- Mutant 99 lets the receive aligner load its output register only while
+  ``pl_tready`` is high, so ``pl_tvalid`` waits for ready. The short R6 and
+  C1 cases of ``ordering`` now check that ``pl_tvalid`` is high at the end of
+  their 200 and 120 cycle stalls (a new program record)::
+
+      ERROR cycle 1714: pl_tvalid is low while its data waits for ready
+
+- Mutant 6 holds address bit 5 of the odd, upper staging macro at 0, so
+  blocks 8 to 15 share words with blocks 0 to 7. Data leaves staging soon
+  after it lands, so two such blocks never held data at once. The
+  ``staging`` run now holds ``tx_tready`` low for 400 cycles while two
+  16 KiB reads fill the pool::
+
+      ERROR cycle 8012: FPDU on QP 30 TO 000000ab7e5a3930 byte 1056 is 88, expected ea
+
+The other three stay. Mutant 25 takes the reset out of the gate on
+``pl_desc_valid``, so the valid falls one edge later. In simulation the reset
+synchronizer always acts after two edges, and the valid is then still low from
+the third edge, as Sundress-RRE ports and registers requires (section Resets).
+The gate matters only when the synchronizer takes three edges, which a
+zero-delay simulation never shows.
+Mutant 100 reloads the header of slot 2 in every cycle in which it is the
+next slot to allocate, and mutant 107 rewrites the verdict of the slot being
+checked in every cycle before its check ends. Both only touch a slot that
+nothing reads yet, so we think neither can be seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``--seed 2``
+     - before
+     - after
+   * - all
+     - 28 of 30 caught, survivors 6, 25
+     - 29 of 30 caught, survivor 25
+   * - control
+     - 17 of 20 caught, survivors 99, 100, 107
+     - 18 of 20 caught, survivors 100, 107
+
+Review cases put back by hand
+-----------------------------
+
+Some review findings could be put back into a copy of the RTL in a few lines.
+We did that to check that the run named in the review table fails on the
+fault, and added a case where it did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault put back
+     - run
+     - old programs
+     - new programs
+   * - R4, a context whose completion pulse is high counts as active
+       (``irq_fifo``)
+     - ``requests``
+     - pass
+     - fail, QP 12 waits for 2 FPDUs at the timeout
+   * - R6, response-last raised when the last beat leaves the receive queue
+       (``ort_match``)
+     - ``ordering``
+     - pass
+     - fail, fence released on QP 42 with 1 read open
+   * - C1, lookup against the head entry (``ord_engine``)
+     - ``ordering``
+     - fail, event 5 on QP 40
+     - fail, event 5 on QP 40
+   * - flush keeps ``fence_pending`` (``ord_engine``)
+     - ``errors``
+     - pass
+     - fail, second answer kind 3 on QP 9
+
+The R4 case in the old ``requests`` run always had the completing read in
+context 0, which is also the context that the next request loads, so the
+fault never showed. The new sweep puts the first QP 12 read in context 1
+behind a read on QP 4, and only one of its 32 offsets (74 cycles) makes the
+load meet the completion. The old R6 case used a three-segment read, and with
+``pl_tready`` low its first segment filled the receive queue, so the last
+segment was never checked while the placement port was stalled.
+
+Not done: the bars count only the drawn mutants, so other mutants of the same
+kinds may still survive. The two survivors left are argued equivalent above
+and not proved.
