@@ -515,6 +515,35 @@ every run and checks that each macro row fits its width before it places
 anything. The x positions below were planned for a 270 um core and scale with
 the core width east of the channel.
 
+Frozen outline
+--------------
+
+The RTL was frozen with the netlist above (see the README for the commit), so
+its outline is the block's outline from here on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 345.87
+     - 230.58
+     - 79,751
+   * - Core
+     - 341.55
+     - 226.26
+     - 77,279
+
+The core must hold the 35,495 um2 of standard cells, scan growth, taps and
+macros at 46%, so it needs A = 77,163 um2. With a 2.16 um margin m on every
+side and a 3:2 die of height H, (1.5 H - 2 m)(H - 2 m) = A gives H = 230.41 um,
+which is rounded up to a whole number of row pairs (0.54 um), 230.58 um. The
+width is 1.5 H. The die area is a goal of sign-off (``die_area_um2`` at most
+79,751 um2).
+
 Data flows east-west. Receive data runs west to east in the upper part of a
 central corridor and send data east to west in its lower part. The
 pass-through crosses north to south in a channel at x 40 to 80 um, and every

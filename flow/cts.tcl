@@ -40,22 +40,54 @@ proc free_leaf {net} {
   return 0
 }
 
-# Each macro joins the leaf net of the register nearest its clock pin on that tree
-set flops {}
+# Each macro gets a buffer of its own beside its clock pin, driven by the parent net of
+# the leaf buffer nearest the pin. Hung on a leaf net itself, a macro at the north edge
+# loaded one leaf with three macros and a long wire (306 ps of slew, 137 ps of wire delay
+# at FF), which made it and that leaf's registers late.
+set leaf_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [free_leaf [[$inst findITerm CLK] getNet]]} {
-    lappend flops [concat [list $inst] [$inst getLocation]]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[free_leaf $net]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set leaf_buffers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
   }
 }
+set microns [$block getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set count 0
 foreach pin $macro_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest [lindex [lsort -real -index 0 [lmap entry $flops {
-    list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
+  set nearest [lindex [lsort -real -index 0 [lmap buffer [dict values $leaf_buffers] {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    list [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}] $buffer
   }]] 0 1]
-  $pin connect [[$nearest findITerm CLK] getNet]
+  set parent [[$nearest findITerm A] getNet]
+
+  # Outside the macro, on the pin face
+  set macro_box [[$pin getInst] getBBox]
+  set offset [expr {2 * $microns}]
+  set west_face [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set buffer_x [expr {$west_face ? [$macro_box xMin] - $offset : [$macro_box xMax] + $offset}]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$count]
+  set net [odb::dbNet_create $block clock_macro_net_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts "Clock macro: [[$pin getInst] getName] from [$parent getName] by clock_macro_$count"
+  incr count
 }
+global_connect
+detailed_placement
 
 # Gated branches are trimmed to the latest one, so the port registers in them clock
 # close to the tree's mean arrival

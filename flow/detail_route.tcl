@@ -4,8 +4,6 @@ load_stage global_route
 layer_setup
 
 set reports $build_dir/reports
-lassign $routing_layers bottom top
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 save_stage route

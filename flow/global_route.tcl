@@ -13,9 +13,10 @@ timing_setup
 set_propagated_clock [all_clocks]
 layer_setup
 
-# Lower layers carry the cell pins and rails, so they keep half their tracks free
-set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.25
+# A quarter of every layer is kept for the detailed router. With half of M2 and M3
+# kept, overflow in the staging macro columns (every M4 track there is a macro pin)
+# was still being removed after 15 extra iterations.
+set_global_routing_layer_adjustment M2-M7 0.25
 set reports $build_dir/reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 

@@ -88,3 +88,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# Frozen outline: 46% starting utilization of the frozen netlist (Sundress-RRE
+# specification, section Frozen outline)
+[[goal]]
+figure = "die_area_um2"
+max = 79751
