@@ -8,7 +8,8 @@ reads before handing their data to the placement engine, and keeps the IRD, ORD
 and fence state of 1,024 queue pairs. It also carries the placement engine's
 576-bit write bus from the north edge to the south edge through two register
 stages. The block is one flat level, `sundress_rre`, on ASAP7 at 843.75 MHz,
-with 11 SRAMs. The chip carries two.
+with 11 SRAMs. The chip carries two. Because the block is flat, its timing is
+the flat timing.
 
 ![Placed sundress_rre](doc/images/place.png)
 
@@ -17,80 +18,100 @@ keep-outs pale, pins red): QP-state banks, inbound read queue and
 outstanding-read table along the north edge, the four staging macros along the
 south edge, and the pass-through channel at x 40 to 80 um on the west side.
 
+**The block is not signed off.** RTL freeze is declared at the commit that
+carries this README's freeze entry (see State).
+
 ## Targets and results
 
-Placed figures come from run `rtl_9` (the RTL and flow of commit `608eb43`, with
-the second setup repair stage `flow/place_repair.tcl`, six threads). Testbench
-and mutant figures come from commit `608eb43` as well. `runs/runs.csv` has
-every run. SRAM timing rests on the kit's typical-only fakeram views,
-derated 10%, so every timing figure is an estimate.
+Figures name the run that made them; `runs/runs.csv` has every run. SRAM timing
+rests on the kit's typical-only fakeram views, derated 10%, so every timing
+figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 843.75 MHz (1.185185 ns) | placed WNS -4.7 ps, TNS -0.29 ns at SS with OCV, scan flops and clock gates, ideal clocks (target before routing -59 ps) | `rtl_9` |
-| Setup at SS with OCV, hold at SS and FF | slack >= 0 | not yet run (no clock tree or routing) | |
+| Core clock | 843.75 MHz (1.185185 ns) | after the clock tree: setup WNS -22.2 ps, TNS -3.0 ns at SS with OCV, wire estimates | `cts_4` |
+| Setup at SS with OCV, hold at SS and FF | slack >= 0 | after the clock tree: worst hold -66.5 ps at FF (scan-in pins); routed timing not measured yet | `cts_4` |
 | Receive beats | >= 95% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | bench `workload` |
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | bench `workload`, `requests` |
 | Pass-through latency | exactly 2 | 2 | bench `workload`, `passthrough` |
-| SLVT share | <= 28% of instances | 6.6% of placed standard cells | `rtl_9` |
-| Starting utilization | 46% | 45.9% (core 341.55 x 226.26 um) | `rtl_9` floorplan |
-| Signal layers | M1 to M7 | set for placement and routing; not routed yet | |
-| Static IR drop | <= 3% per rail | not yet run | |
-| Size | about 50,000 instances | 156,498 cells after synthesis, 158,164 placed standard cells, taps aside (see below) | `rtl_9`, `runs/first_synthesis.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit `608eb43` |
-| Coverage (lines, branches) | 90% | passes at commit `3429743`, not run since | `signoff --only coverage` |
+| SLVT share | <= 28% of instances | 6.48% | `cts_4`, `scripts/vt_share.py` |
+| Starting utilization | 46% | 45.8% (core 341.55 x 226.26 um) | `rtl_9` floorplan |
+| Port registers against the mean clock arrival | 5% of the period (59 ps) | west edge within 28 ps at SS and 39 ps at FF | `cts_4` |
+| Macro clock pins against the register mean | 59 ps (own check) | 61.4 ps (QP bank 2, SS, wire estimates): a miss | `cts_4`, `scripts/clock_report.tcl` |
+| Scan shift through all 17 chains | pass | pass (16 chains of 1,848 or 1,849 flops on `clk`, 87 on `reg_clk`) | `cts_4` netlist, `make scan-shift` |
+| Four-state outputs after reset | none unknown | pass | `scripts/four_state.sh` |
+| Signal layers | M1 to M7 | M2 to M7 for routing, pins on M4 to M7 | flow settings |
+| Static IR drop | <= 3% per rail | not measured yet | |
+| Size | about 50,000 instances | 156,498 cells after synthesis, 180,992 after the clock tree and its repair | `cts_4` |
+| Die area (frozen outline) | <= 79,751 um2 | 79,751 um2 (345.87 x 230.58 um) | floorplan |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, commit `a11db1d` |
+| Coverage (lines, branches) | 90% | 98.9%, 98.0% | `signoff --only coverage`, commit `a11db1d` |
 
-The testbench figures are from `signoff run signoff/sundress_rre.toml --only
-lock,design,bench`, which passes.
+The testbench, coverage and mutant figures are from `signoff run
+signoff/sundress_rre.toml --only lock,design,bench,coverage,mutants`, which
+passes at commit `b0f249d`. `signoff --only gatesim` passes on the synthesized
+netlist and the placed database of `rtl_9` (20 of 20 runs), and `--only
+size,structure,crossings` passes on the same database.
 
 ## State
 
 Closed:
 - Specification (`doc/plan.rst`), ports and registers (`doc/interface.rst`),
-  and the review table (`doc/design_review.rst`) with the second review's six
-  cases folded in.
+  and the review table (`doc/design_review.rst`), in which every serious
+  finding R1 to R9 names the run that covers it.
 - Murphi models of the message protocol and of the ordering pipeline
-  (`make model`, both pass; see `model/murphi/README.rst`).
+  (`make model`, both pass).
 - The whole RTL at full size, a Python reference model, and the top-level
-  testbench of ten runs, which pass on the RTL, with mutants and coverage.
+  testbench of ten runs, which pass on the RTL, with mutants and coverage in CI.
 - Constraints for the `func` and `shift` modes, and the flow through placement
-  on the designed floorplan, with scan swapped and stitched. Placed timing at
-  SS is within the 59 ps allowed before routing (`runs/placed_timing_repair.rst`).
-- CI (`bash .ci/run`) passes: 5 passed, 0 failed, in about 35 minutes.
+  and the clock tree on the designed floorplan, with scan swapped and stitched.
+- The scan shift simulation (`make scan-shift`) and the other own checks
+  (`scripts/own_checks.sh`).
+- RTL freeze (see below), and the frozen outline in the specification.
 
 Open:
-- The synthesized netlist is about three times the planned 50,000 instances.
-  Every `NUM_CONTEXTS` from 3 to 6 stays far above it, and 3 fails the
-  `requests` run, so 4 is kept (`runs/first_synthesis.rst`). The planned size
-  in the specification is corrected to the measured one.
+- Routing, GDS and the whole sign-off run. Global routing of the clock-tree
+  database reaches no overflow. The detailed router needs about 35 GB at eight
+  threads on this design, so `make route` wants a machine with 48 GB of memory
+  and some swap. The stages are written (`make route final views`) and the run
+  is in progress; its figures are not in this commit.
+- The synthesized netlist is about three times the planned 50,000 instances
+  (`planned_size` in `signoff/pending`).
+- Macro clock pins arrive up to 61.4 ps after the register mean at SS
+  (`clock_skew` in `signoff/pending`).
 - Review weaknesses W1 (write-buffer depth follows `NUM_CONTEXTS`) and W2 (a
   stale response-last event after a QP is closed and reopened) are open
-  (`doc/design_review.rst`).
-- The surviving mutants of the last draw (three of 30, one of 20 in control
-  logic) have no better test yet; the bars are met.
-- Clock tree, routing, GDS, the whole sign-off run, `make signoff`, the kit
-  update by ECO and the hand-off views are not done. The block is not signed
-  off.
+  (`doc/design_review.rst`). W2 has no test yet. Two mutant survivors are
+  argued equivalent, not proved (`runs/mutants.rst`).
+- The kit update by ECO and the hand-off views of a routed database are not
+  done.
+
+RTL freeze: the RTL in `rtl/` is frozen as it stands at this commit. It has
+not changed since commit `608eb43`. From here on an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout, Python 3 with docutils, and `rumur` for `make model`. ASAP7
-and its platform files are used where they are installed (`$PDK_ROOT`,
-`$FLOW_HOME/platforms/asap7`).
+Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with
+docutils, and `rumur` for `make model`. ASAP7 and its platform files are used
+where they are installed (`$PDK_ROOT`, `$FLOW_HOME/platforms/asap7`).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks, flow to placement with its checks and early sign-off, four-state run, unit tests, document check |
+| `bash .ci/run` | the test command: sign-off function checks with mutants and coverage, flow to placement with its checks and early sign-off, four-state run, unit tests, document check |
 | `make bench` | the top-level testbench, all runs |
 | `make unit` | the unit tests |
 | `make model` | both Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make place_repair` | the flow, one OpenROAD session per stage, databases in `build/sundress_rre/` |
+| `make synth`, `floorplan`, `place`, `place_repair`, `cts`, `global_route`, `route`, `final` | the flow, one OpenROAD session per stage, databases in `build/sundress_rre/` |
+| `make views` | GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC in `build/sundress_rre/views/` |
+| `make scan-shift` | scan shift simulation of the final netlist |
 | `make early` | `signoff --early` on the placed database |
+| `make signoff` | everything from synthesis to the views, then the whole `signoff run` and `scripts/own_checks.sh` (hours, outside CI) |
 
 `build/` is a local folder (or a link to one outside the checkout), and every
 result in it is rebuilt by `make` from the committed files.
