@@ -15,7 +15,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_TCL := flow/settings.tcl flow/libraries.tcl flow/setup.tcl
 
 .PHONY: all model cases bench unit design-json synth floorplan pdn global_place place image early \
-	check-floorplan ci-flow signoff-ci place_repair cts global_route route final views signoff clean
+	check-floorplan ci-flow signoff-ci place_repair cts global_route route route_repair final views signoff clean
 
 all: place_repair
 
@@ -116,7 +116,13 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
 	grep "Total number of violations" $(LOGS)/detail_route.log | tail -1
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
+$(BUILD)/route_repair.odb: $(BUILD)/route.odb flow/route_repair.tcl
+	$(OPENROAD) flow/route_repair.tcl > $(LOGS)/route_repair.log 2>&1 || (tail -20 $(LOGS)/route_repair.log; exit 1)
+	grep "^Route repair" $(LOGS)/route_repair.log
+
+FINAL_FROM ?= route_repair
+export FINAL_FROM
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
@@ -126,6 +132,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
+route_repair: $(BUILD)/route_repair.odb
 final: $(BUILD)/final.gds
 
 clean:

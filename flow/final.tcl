@@ -1,7 +1,9 @@
 # Fill, supplies, final database and the netlist, DEF and SDC that go with it
 set both_corners 1
 source flow/setup.tcl
-load_stage route
+# The database after the repair on the routed design, or (FINAL_FROM=route) the
+# routed database itself for a first pass
+load_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route_repair"}]
 
 # The mean clock arrival that the port budgets count from is measured with wire
 # estimates, so parasitics come before the constraints

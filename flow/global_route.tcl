@@ -20,11 +20,22 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set reports $build_dir/reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+# Repair on the global route's parasitics. REPAIR_TIMING=0 leaves it to the
+# repair after detailed routing.
+if {$repair_timing} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -hold_margin 5
+
+  # What hold repair leaves is almost all scan-in pins whose launch register also
+  # starts a setup-critical path, which the repair guards. A buffer before the
+  # scan-in pin delays only the shift path, so those are fixed with the guard off
+  # and any setup loss is repaired after.
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_timing -setup
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+}
 
 # ASAP7's LEF has no antenna rules, so this finds nothing today, but it stays in the flow
 repair_antennas

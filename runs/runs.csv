@@ -12,3 +12,8 @@ nctx_6,RTL NUM_CONTEXTS 6,synthesis,170891,30841,,,,,,,,35107,10.5,first_synthes
 rtl_7,RTL,placement with setup repair (stopped by a script edit after repair),156660,29190,345.06 x 230.04,45.9,-297.2,-2022997,,,,,45,placed_timing_repair.rst
 rtl_8,RTL,placement with setup repair,156498,29667,345.87 x 230.58,45.9,-76.3,-101085,11.0,,,37366,38,placed_timing_repair.rst
 rtl_9,RTL,placement with second setup repair,156498,29667,345.87 x 230.58,45.9,-4.7,-294,11.0,,,,14,placed_timing_repair.rst
+cts_1,RTL 608eb43,clock tree with repair (macro clock pins from the macro origin),187419,29667,345.87 x 230.58,45.9,-23.0,-98,-122.4,,,,40,clock_tree.rst
+cts_3,RTL 608eb43,clock tree with branch trim and repair,183613,29667,345.87 x 230.58,45.9,-24.0,-4842,-126.5,,,,48,clock_tree.rst
+cts_4,RTL 608eb43,clock tree with branch trim and macro clock buffers,180981,29667,345.87 x 230.58,45.9,-22.2,-3025,-66.5,,,,50,clock_tree.rst
+grt_probe,RTL 608eb43,global route of the cts_1 database with the trim (probe),,29667,345.87 x 230.58,45.9,,,,0,,,16,clock_tree.rst
+drt_probe,RTL 608eb43,detailed route of the grt_probe database (stopped at 40% of the first pass),,29667,345.87 x 230.58,45.9,,,,,13718 at 40%,,55,routing.rst

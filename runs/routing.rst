@@ -1,0 +1,52 @@
+Routing
+=======
+
+Global route probes
+-------------------
+
+Before the clock tree stage was settled, global routing was tried on the
+database of run ``cts_1`` with the branch trim applied (``grt_probe``), at four
+threads. With half of the M2 and M3 tracks held back and a quarter of M4 to M7,
+the router was still removing overflow after 15 extra iterations (25 minutes)
+and was stopped. With a quarter held back on every layer, two extra iterations
+left 34,780 overflows::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1689100        778637           46.10%            10 /  0 / 7655
+    M4             1787664        686769           38.42%             9 /  0 / 19609
+    M6             1384856        454778           32.84%             6 /  0 / 7494
+    Total         10486878       3205747           30.57%            25 /  9 / 34780
+
+Almost all of it was horizontal, in the gcells over the staging macros beside
+their pin columns (capacity 6 there, since the macros block M1 to M4), where the
+read data of the east pair runs west to ``tx_egress`` and the aligned
+completion data runs east to west into the pairs. The vertical layers were
+lightly used (M5 18%, M7 3%). With the full 50 extra iterations allowed, the
+same settings reached no overflow in 12 iterations and 16 minutes::
+
+    Total         10486878       3548171           33.83%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2419537 um
+
+so the flow keeps a quarter of every layer (``flow/global_route.tcl``).
+
+Detailed route probe
+--------------------
+
+The detailed router was then run on the probe's guides (``drt_probe``, eight
+threads) to learn its time and memory before the real run. Pin access took 16
+minutes. In the first pass the process grew to 21 GB at 10% and 35 GB at 20%,
+which would not have fitted the machine's 47 GB if it had kept growing, so an
+80 GB swap file was added outside the checkout. It then stayed at 35 GB::
+
+    Completing 10% with 0 violations.
+        elapsed time = 00:06:09, memory = 20999.89 (MB).
+    Completing 20% with 0 violations.
+        elapsed time = 00:12:24, memory = 34763.64 (MB).
+    Completing 30% with 13718 violations.
+        elapsed time = 00:21:40, memory = 35107.42 (MB).
+
+Replacing glibc's allocator with jemalloc (LD_PRELOAD) changed nothing
+(20 GB at 10%). The probe was stopped at 40% when the real global route stage
+needed the memory. A first pass of about 70 minutes at eight threads follows
+from it. Routing this design therefore needs about 35 GB, and a machine with
+less must add swap.
