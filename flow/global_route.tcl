@@ -20,10 +20,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set reports $build_dir/reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair on the global route's parasitics. REPAIR_TIMING=0 leaves it to the
-# repair after detailed routing.
-if {$repair_timing} {
+# Repair on the global route's parasitics, only with GLOBAL_ROUTE_REPAIR=1. On the
+# full design its first pass had not ended after 55 minutes, so the repair is left to
+# the stage after detailed routing.
+if {[info exists ::env(GLOBAL_ROUTE_REPAIR)] && $::env(GLOBAL_ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
+  repair_design
   repair_timing -setup -hold -hold_margin 5
 
   # What hold repair leaves is almost all scan-in pins whose launch register also

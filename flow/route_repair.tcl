@@ -18,7 +18,10 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Long routed wires break the slew limit first, so slew and capacitance come before
+# the timing repair
 global_route -start_incremental
+repair_design
 repair_timing -setup -hold -hold_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 repair_timing -setup

@@ -50,3 +50,30 @@ Replacing glibc's allocator with jemalloc (LD_PRELOAD) changed nothing
 needed the memory. A first pass of about 70 minutes at eight threads follows
 from it. Routing this design therefore needs about 35 GB, and a machine with
 less must add swap.
+
+Global route of the clock-tree database
+---------------------------------------
+
+On ``cts_4`` the stage reached no overflow in 16 minutes (``grt_1``)::
+
+    M2             1689101        815723           48.29%             0 /  0 /  0
+    M4             1787664        685561           38.35%             0 /  0 /  0
+    M6             1384856        391158           28.25%             0 /  0 /  0
+    Total         10486879       3380962           32.24%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2300927 um
+
+Timing on the global route's parasitics fell from -22 ps (wire estimates after
+the tree) to -205 ps::
+
+    wns max -204.94
+    tns max -199538.94
+    worst slack min -134.50
+
+The worst paths run through long nets with slews of 350 to 490 ps at SS, for
+example into ``u_tx_egress.merge_data[375]`` (42 fF, 127 ps of wire delay on the
+last net), and start at late leaves of the tree (621 ps against 535 ps at the
+capture register). A repair on these parasitics was tried first and had not
+finished its first pass after 55 minutes, so it was stopped and left out: the
+stage now repairs only with ``GLOBAL_ROUTE_REPAIR=1``, and the repair moves to
+the routed database (``flow/route_repair.tcl``), which first runs
+``repair_design`` for the slew and capacitance of the long nets.

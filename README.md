@@ -29,8 +29,9 @@ figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 843.75 MHz (1.185185 ns) | after the clock tree: setup WNS -22.2 ps, TNS -3.0 ns at SS with OCV, wire estimates | `cts_4` |
-| Setup at SS with OCV, hold at SS and FF | slack >= 0 | after the clock tree: worst hold -66.5 ps at FF (scan-in pins); routed timing not measured yet | `cts_4` |
+| Core clock | 843.75 MHz (1.185185 ns) | setup WNS -22.2 ps, TNS -3.0 ns at SS with OCV after the clock tree (wire estimates); -204.9 ps, TNS -199.5 ns on the global route's parasitics, before any repair there | `cts_4`, `grt_1` |
+| Setup at SS with OCV, hold at SS and FF | slack >= 0 | worst hold -66.5 ps at FF after the tree (scan-in pins), -134.5 ps on the global route; routed timing not measured yet | `cts_4`, `grt_1` |
+| Routing overflow | none before detailed routing | 0 (wire length 2.30 m) | `grt_1` |
 | Receive beats | >= 95% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | bench `workload` |
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | bench `workload`, `requests` |
@@ -71,11 +72,14 @@ Closed:
 - RTL freeze (see below), and the frozen outline in the specification.
 
 Open:
-- Routing, GDS and the whole sign-off run. Global routing of the clock-tree
-  database reaches no overflow. The detailed router needs about 35 GB at eight
-  threads on this design, so `make route` wants a machine with 48 GB of memory
-  and some swap. The stages are written (`make route final views`) and the run
-  is in progress; its figures are not in this commit.
+- Detailed routing, the repair on the routed database, GDS, the views and the
+  whole sign-off run. Global routing of the clock-tree database reaches no
+  overflow (`grt_1`), but its timing is 205 ps short at SS, and the repair on
+  global-route parasitics was too slow at this size (`runs/routing.rst`). The
+  detailed router needs about 35 GB on this design, so `make route` wants a
+  machine with 48 GB of memory and some swap. The stages are written (`make
+  route route_repair final views signoff`); the detailed route of `grt_1` is
+  in progress and its figures are not in this commit.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size` in `signoff/pending`).
 - Macro clock pins arrive up to 61.4 ps after the register mean at SS
