@@ -671,12 +671,32 @@ widths and pitches are set from both.
 Clock tree
 ==========
 
-One tree for ``clk`` serves about 12,000 registers and the 11 macros. Macro
-clock pins are balanced with the registers around them rather than on a
-separate tree. Clock wires are estimated on M5 and the trunk is routed with
-double spacing. ``reg_clk`` has its own small tree in the south-west corner,
-next to ``reg_front``. Clock gates are the kit's ICG behind ``clock_gate``,
-with ``scan_en`` on the test enable.
+One tree for ``clk`` serves the 29,591 registers and the 11 macros. About
+12,200 registers hang on the free-running part of the tree and the rest behind
+36 clock gates, the kit's ICG behind ``clock_gate`` with ``scan_en`` on the test
+enable. Clock wires are estimated on M5 and the trunk is routed with double
+spacing. ``reg_clk`` has its own small tree of 87 registers in the south-west
+corner, next to ``reg_front``.
+
+The tree builder would put the macros on a tree of their own, clocked well
+before the registers that feed them. So their clock pins are taken off ``clk``
+before the tree is built, and afterwards each macro gets a buffer on its pin
+face beside its clock pin, driven by the parent net of the leaf buffer nearest
+the pin. The macro is then clocked like a leaf of the register tree.
+
+The builder balances the gated branches against the free-running tree only
+roughly. In the first run their mean latencies spread from 477 to 559 ps at
+SS, and the west port registers, which sit behind gates, were up to 68 ps from
+the mean. Port registers must clock within 5% of the period (59 ps) of the mean
+arrival, so after the tree the flow finds the root of every branch (each gate's
+clock pin, and each buffer whose subtree is free-running) and puts delay
+buffers at the roots of the early branches until every branch mean is within
+18 ps of the latest. This brought the branch means to 539 to 557 ps at SS and
+the west port registers to within 28 ps of the mean (39 ps at FF).
+
+The trim works at SS. At FF the gated branches end up 20 to 40 ps later than
+the free-running tree, so scan-in paths from early free-running leaves into
+gated branches need hold buffers.
 
 
 Scan
@@ -685,8 +705,8 @@ Scan
 Every flip-flop is a scan flop (ASAP7 ``SDFH``, which has only QN, so chains
 invert at every flop). The flops are swapped in by our own script on the
 database after the floorplan and stitched by location after global placement.
-There are 16 chains on ``clk``, about 750 flops each, which take 7.5 us to load
-at 100 MHz, and one chain on ``reg_clk``. The clock domains are never mixed in
+There are 16 chains on ``clk``, of 1,848 or 1,849 flops, which take 18.5 us to
+load at 100 MHz, and one chain of 87 flops on ``reg_clk``. The clock domains are never mixed in
 a chain, so no lockup latch is needed, and no chain ends on the first stage of
 a synchronizer.
 
