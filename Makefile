@@ -15,7 +15,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_TCL := flow/settings.tcl flow/libraries.tcl flow/setup.tcl
 
 .PHONY: all model cases bench unit design-json synth floorplan pdn global_place place image early \
-	check-floorplan ci-flow signoff-ci place_repair cts global_route route route_repair final views signoff clean
+	check-floorplan ci-flow signoff-ci place_repair cts global_route route route_repair final views signoff layout-image clean
 
 all: place_repair
 
@@ -79,7 +79,12 @@ place_repair: $(BUILD)/place_repair.odb
 doc/images/place.png: $(BUILD)/place_repair.odb flow/layout_image.py
 	openroad -python -exit flow/layout_image.py $(BUILD)/place_repair.odb $@ --scale 2 > $(LOGS)/image.log 2>&1
 
+# Routed picture from the GDS, metal layers M3 to M7
+doc/images/layout.png: $(BUILD)/final.gds flow/gds_image.py
+	$(PYTHON_EXE) flow/gds_image.py $(BUILD)/final.gds $@ > $(LOGS)/gds_image.log 2>&1
+
 image: doc/images/place.png
+layout-image: doc/images/layout.png
 
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
