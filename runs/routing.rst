@@ -77,3 +77,18 @@ finished its first pass after 55 minutes, so it was stopped and left out: the
 stage now repairs only with ``GLOBAL_ROUTE_REPAIR=1``, and the repair moves to
 the routed database (``flow/route_repair.tcl``), which first runs
 ``repair_design`` for the slew and capacitance of the long nets.
+
+Detailed route of the global route
+----------------------------------
+
+``route_1`` runs the detailed router on ``grt_1`` at twelve threads. Pin access
+took 16 minutes. The first pass reached 80% after 42 minutes, with 34,468
+violations and 46 GB of memory::
+
+    Completing 50% with 23200 violations.
+        elapsed time = 00:20:27, memory = 38874.71 (MB).
+    Completing 80% with 34468 violations.
+        elapsed time = 00:41:46, memory = 46199.62 (MB).
+
+At twelve threads the process grows past the 35 GB of the eight-thread probe.
+The run had not ended when this record was written.

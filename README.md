@@ -70,6 +70,9 @@ Closed:
 - The scan shift simulation (`make scan-shift`) and the other own checks
   (`scripts/own_checks.sh`).
 - RTL freeze (see below), and the frozen outline in the specification.
+- CI (`bash .ci/run`, from a clean clone with an empty HOME) passes at commit
+  `893357d`: 5 passed, 0 failed, in 37 minutes. The flow step to global
+  placement takes most of that, so CI misses its 20-minute aim.
 
 Open:
 - Detailed routing, the repair on the routed database, GDS, the views and the
@@ -78,8 +81,10 @@ Open:
   global-route parasitics was too slow at this size (`runs/routing.rst`). The
   detailed router needs about 35 GB on this design, so `make route` wants a
   machine with 48 GB of memory and some swap. The stages are written (`make
-  route route_repair final views signoff`); the detailed route of `grt_1` is
-  in progress and its figures are not in this commit.
+  route route_repair final views signoff`). The detailed route of `grt_1`
+  (`route_1`, twelve threads) was in its first pass at this commit, with 34,468
+  violations at 80% of that pass and 46 GB of memory; its figures are not in
+  this commit.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size` in `signoff/pending`).
 - Macro clock pins arrive up to 61.4 ps after the register mean at SS
