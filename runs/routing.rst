@@ -90,5 +90,24 @@ violations and 46 GB of memory::
     Completing 80% with 34468 violations.
         elapsed time = 00:41:46, memory = 46199.62 (MB).
 
-At twelve threads the process grows past the 35 GB of the eight-thread probe.
-The run had not ended when this record was written.
+At twelve threads the process grows past the 35 GB of the eight-thread probe,
+and it went into swap at about 47 GB. The first pass ended after 56 minutes
+with 62,228 violations, most of them on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   3457      0    837      0    376      0     19
+    Metal Spacing      207   1642      0   2133      0    392      0     89
+    Recheck             23  10316      0   6993      0   1750      0    263
+    Short                0   7180    279   1585     42    590     33    139
+    eolKeepOut           0  18012      0   2955      0   1781      0    105
+    [INFO DRT-0267] cpu time = 10:23:23, elapsed time = 00:56:21, memory = 45047.65 (MB), peak = 47724.78 (MB)
+    Total wire length = 1966583 um.
+    Total number of vias = 2155943.
+
+The second pass took about 6 minutes for each tenth of the design, so the
+router needs several more hours to converge at this rate. The run could not
+end inside the working session that started it, so ``route_1`` has no final
+violation count, and no routed database, GDS or sign-off run exists yet. Half
+of the M2 violations are end-of-line keep-outs, where M2 also carries the
+follow-pin rails, so the M2 load is the first thing to study before the next
+run.

@@ -32,6 +32,7 @@ figure is an estimate.
 | Core clock | 843.75 MHz (1.185185 ns) | setup WNS -22.2 ps, TNS -3.0 ns at SS with OCV after the clock tree (wire estimates); -204.9 ps, TNS -199.5 ns on the global route's parasitics, before any repair there | `cts_4`, `grt_1` |
 | Setup at SS with OCV, hold at SS and FF | slack >= 0 | worst hold -66.5 ps at FF after the tree (scan-in pins), -134.5 ps on the global route; routed timing not measured yet | `cts_4`, `grt_1` |
 | Routing overflow | none before detailed routing | 0 (wire length 2.30 m) | `grt_1` |
+| Detailed routing violations | none | 62,228 after the first pass; not converged | `route_1` |
 | Receive beats | >= 95% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | bench `workload` |
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | bench `workload`, `requests` |
@@ -82,9 +83,10 @@ Open:
   detailed router needs about 35 GB on this design, so `make route` wants a
   machine with 48 GB of memory and some swap. The stages are written (`make
   route route_repair final views signoff`). The detailed route of `grt_1`
-  (`route_1`, twelve threads) was in its first pass at this commit, with 34,468
-  violations at 80% of that pass and 46 GB of memory; its figures are not in
-  this commit.
+  (`route_1`, twelve threads) ended its first pass after 56 minutes with
+  62,228 violations (most on M2) and a peak of 48 GB, and could not converge
+  in the time left, so no routed database, GDS, IR drop, DRC, LVS or whole
+  sign-off run exists yet, and `make signoff` has not been run end to end.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size` in `signoff/pending`).
 - Macro clock pins arrive up to 61.4 ps after the register mean at SS
