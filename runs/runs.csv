@@ -18,4 +18,4 @@ cts_4,RTL 608eb43,clock tree with branch trim and macro clock buffers,180981,296
 grt_probe,RTL 608eb43,global route of the cts_1 database with the trim (probe),,29667,345.87 x 230.58,45.9,,,,0,,,16,clock_tree.rst
 drt_probe,RTL 608eb43,detailed route of the grt_probe database (stopped at 40% of the first pass),,29667,345.87 x 230.58,45.9,,,,,13718 at 40%,,55,routing.rst
 grt_1,RTL 608eb43,global route of cts_4 (repair on its parasitics stopped after 55 minutes and left out),180981,29667,345.87 x 230.58,45.9,-204.9,-199539,-134.5,0,,,20,routing.rst
-route_1,RTL 608eb43,detailed route of grt_1 (first pass done; stopped by the end of the session in the second),180981,29667,345.87 x 230.58,45.9,,,,,62228 after the first pass,,72,routing.rst
+route_1,RTL 608eb43,detailed route of grt_1 (first pass done; in the second pass at the last landing),180981,29667,345.87 x 230.58,45.9,,,,,62228 after the first pass,,72,routing.rst
