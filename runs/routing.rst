@@ -111,3 +111,16 @@ violation count, and no routed database, GDS or sign-off run exists yet. Half
 of the M2 violations are end-of-line keep-outs, where M2 also carries the
 follow-pin rails, so the M2 load is the first thing to study before the next
 run.
+
+Layout checks before routing
+----------------------------
+
+``signoff run --only placement,macros,grid`` was run on a copy of the
+``grt_1`` database. Placement (legal, taps) and macros (LEF, Liberty and our
+own models agree on every pin) pass. Grid fails because the cells that the
+tree and the repairs added have no supply connection yet::
+
+    fail pins: 37518 supply pins are on no net of their kind (global_connect ties cells that were added late): clone15423/VDD, ...
+
+The final stage runs ``global_connect`` after the fillers, so the final
+database is expected to pass. That has not been seen yet.

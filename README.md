@@ -54,7 +54,10 @@ The testbench, coverage and mutant figures are from `signoff run
 signoff/sundress_rre.toml --only lock,design,bench,coverage,mutants`, which
 passes at commit `b0f249d`. `signoff --only gatesim` passes on the synthesized
 netlist and the placed database of `rtl_9` (20 of 20 runs), and `--only
-size,structure,crossings` passes on the same database.
+size,structure,crossings` passes on the same database. On the global-route
+database `grt_1`, `--only placement,macros` passes and `grid` fails until the
+final stage's `global_connect` ties the supply pins of the cells added by the
+tree and the repairs (`runs/routing.rst`); `--only equiv` passes on `cts_4`.
 
 ## State
 
