@@ -119,7 +119,7 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/global_route.tcl
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
-	grep "Total number of violations" $(LOGS)/detail_route.log | tail -1
+	grep "Number of violations" $(LOGS)/detail_route.log | tail -1
 
 $(BUILD)/route_repair.odb: $(BUILD)/route.odb flow/route_repair.tcl
 	$(OPENROAD) flow/route_repair.tcl > $(LOGS)/route_repair.log 2>&1 || (tail -20 $(LOGS)/route_repair.log; exit 1)
@@ -163,11 +163,16 @@ $(VIEWS)/$(DESIGN)_fast.lib: $(BUILD)/final.odb flow/views.tcl
 
 views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	test -s $(VIEWS)/$(DESIGN).spef || (echo "views: no SPEF, the database has no routed wires"; exit 1)
 	ls -l $(VIEWS)
 
 # Whole sign-off: every check of the command, then the project's own scripts. It rebuilds
 # everything from synthesis to GDS first, so it takes hours and runs outside CI.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: views
-	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1; tail -60 $(LOGS)/signoff.log
-	bash scripts/own_checks.sh > $(LOGS)/own_checks.log 2>&1; status=$$?; cat $(LOGS)/own_checks.log; exit $$status
+	status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || status=$$?; \
+	tail -60 $(LOGS)/signoff.log; \
+	bash scripts/own_checks.sh > $(LOGS)/own_checks.log 2>&1 || status=1; \
+	cat $(LOGS)/own_checks.log; \
+	exit $$status

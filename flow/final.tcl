@@ -14,8 +14,13 @@ set ::clock_tree_built 1
 timing_setup
 set_propagated_clock [all_clocks]
 
-# Fillers only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers only: decap cells placed after routing can break spacing to the wires.
+# Each gap takes the filler of its neighbours' threshold voltage implant.
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -1,6 +1,9 @@
 include = ["signoff/sundress_rre.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+# 181,000 cells after the tree, so every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/sundress_rre/synth.v"
 odb = "build/sundress_rre/final.odb"
