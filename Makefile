@@ -169,9 +169,10 @@ views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical
 # Whole sign-off: every check of the command, then the project's own scripts. It rebuilds
 # everything from synthesis to GDS first, so it takes hours and runs outside CI.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || status=$$?; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=$$?; \
 	tail -60 $(LOGS)/signoff.log; \
 	bash scripts/own_checks.sh > $(LOGS)/own_checks.log 2>&1 || status=1; \
 	cat $(LOGS)/own_checks.log; \
