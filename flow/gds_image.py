@@ -1,7 +1,9 @@
 """Draw the final GDS as a small PNG with the platform's layer colours."""
 import argparse
 import os
+import re
 
+import klayout.db as db
 import klayout.lay as lay
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -10,15 +12,27 @@ parser.add_argument("png")
 parser.add_argument("--width", type=int, default=900)
 args = parser.parse_args()
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "KLayout")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 view = lay.LayoutView()
 view.load_layout(args.gds, True)
-view.load_layer_props(os.path.join(platform, "asap7.lyp"))
+layout = view.active_cellview().layout()
+
+# The fakeram macros have no GDS, so their outlines come from their LEF
+outline = layout.layer(235, 0)
+for cell in layout.each_cell():
+    lef = os.path.join(platform, "lef", f"{cell.name}.lef")
+    if cell.name.startswith("fakeram") and os.path.exists(lef):
+        with open(lef) as file:
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", file.read())
+        cell.shapes(outline).insert(db.DBox(0, 0, float(size.group(1)), float(size.group(2))))
+        cell.ghost_cell = False
+view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 
-# Routing layers M3 to M7 only, so the wires show over the cells and the M2 rails
+# Routing layers M3 to M7 only, so the wires show over the cells and the M2 rails,
+# and the macro outlines
 shown = {(30, 0), (40, 0), (50, 0), (60, 0), (70, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
@@ -26,6 +40,14 @@ while not layer.at_end():
     properties.visible = (properties.source_layer, properties.source_datatype) in shown
     view.set_layer_properties(layer, properties)
     layer.next()
+
+macro_properties = lay.LayerPropertiesNode()
+macro_properties.source = "235/0"
+macro_properties.frame_color = 0x2050C0
+macro_properties.fill_color = 0x2050C0
+macro_properties.dither_pattern = 1
+macro_properties.width = 2
+view.insert_layer(view.end_layers(), macro_properties)
 
 view.max_hier()
 cell = view.active_cellview().layout().top_cell()
