@@ -32,12 +32,17 @@ view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 
 # Routing layers M3 to M7 only, so the wires show over the cells and the M2 rails,
-# and the macro outlines
-shown = {(30, 0), (40, 0), (50, 0), (60, 0), (70, 0)}
+# and the macro outlines. The platform's colours are pale at this size, so each layer
+# gets a stronger one.
+colours = {(30, 0): 0xE89090, (40, 0): 0x90D098, (50, 0): 0x98B0F0, (60, 0): 0xF2C890, (70, 0): 0xA060D0}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    source = (properties.source_layer, properties.source_datatype)
+    properties.visible = source in colours
+    if source in colours:
+        properties.fill_color = colours[source]
+        properties.frame_color = colours[source]
     view.set_layer_properties(layer, properties)
     layer.next()
 

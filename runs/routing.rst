@@ -124,3 +124,45 @@ tree and the repairs added have no supply connection yet::
 
 The final stage runs ``global_connect`` after the fillers, so the final
 database is expected to pass. That has not been seen yet.
+
+Detailed route with a pass limit
+--------------------------------
+
+A full run of the router needs more hours than a working session has, and no
+database is written before it ends, so ``route_2`` ran on the same ``grt_1``
+guides with the passes capped (``DROUTE_END_ITER=2``, which gives passes 0 to
+2) at twelve threads. The first pass repeated ``route_1`` exactly (62,228
+violations, about 70 minutes). The second and third passes cut the count
+quickly::
+
+    [INFO DRT-0199]   Number of violations = 62228.
+    [INFO DRT-0199]   Number of violations = 8103.
+    [INFO DRT-0199]   Number of violations = 5455.
+    [INFO DRT-0267] cpu time = 32:55:38, elapsed time = 03:04:07, memory = 38588.69 (MB), peak = 47755.47 (MB)
+
+What the third pass left, by layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    130      0     45      0
+    EOL                  0    400      0     86      0     76      0      6
+    Metal Spacing      109    108      0    598      0     51      0      4
+    Recheck              7    509      0    409      0     47      0      0
+    Short                0    246     11    142      1     58      0      5
+    eolKeepOut           0   1728      0    314      0    327      0     30
+
+A count of the markers in 20 um squares (``route_drc.rpt``) puts most of them
+in the north-west, between x 20 and 80 um above y 100 um (up to 160 a square),
+where the receive parser with its CRC tree and the first pass-through stage
+sit, and along the central corridor at x 200 to 260 um. A seventh of them
+involve a supply net (468 with ``VSS``, 232 with ``VDD``), mostly M3 spacing
+to the M2-to-M5 via stacks of the power grid. The passes were still removing
+about a third of the markers each, so the count is expected to fall further
+with more passes. The flow's ``route`` stage keeps the router's own limit of
+64 passes, and the cap is used only for a first pass through to GDS.
+
+Each pass took 40 to 75 minutes, and the process held 38 to 47 GB, so it ran
+partly in swap (up to 14 GB of it). The first pass took 70 minutes against 56
+in ``route_1``, because a trial of the logic checks on a filled copy of the
+global-route database ran beside it for half an hour with up to 10 GB and was
+then stopped. The second pass ran at 7.5 minutes per tenth of the design,
+against 6 in ``route_1``.
