@@ -19,3 +19,5 @@ grt_probe,RTL 608eb43,global route of the cts_1 database with the trim (probe),,
 drt_probe,RTL 608eb43,detailed route of the grt_probe database (stopped at 40% of the first pass),,29667,345.87 x 230.58,45.9,,,,,13718 at 40%,,55,routing.rst
 grt_1,RTL 608eb43,global route of cts_4 (repair on its parasitics stopped after 55 minutes and left out),180981,29667,345.87 x 230.58,45.9,-204.9,-199539,-134.5,0,,,20,routing.rst
 route_1,RTL 608eb43,detailed route of grt_1 (first pass done; in the second pass at the last landing),180981,29667,345.87 x 230.58,45.9,,,,,62228 after the first pass,,72,routing.rst
+route_2,RTL 608eb43,detailed route of grt_1 with the passes capped at three,180981,29667,345.87 x 230.58,45.9,,,,,5455 router markers,,184,routing.rst
+signoff_1,RTL 608eb43,whole signoff run on route_2 (cut off by a machine stop after 2 h 06 min),180981,29667,345.87 x 230.58,45.9,-250.5,-279900,-111.0,,136 deck markers in 7 rules beyond stock,,126,signoff_1.rst
