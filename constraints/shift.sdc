@@ -11,6 +11,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers so the tester controls both resets
 set_case_analysis 1 [get_ports test_mode]
+# The shift procedure holds rst_n released. With scan_en high no flop reads the reset, and
+# through the bypass it would only gate ready and valid outputs that the tester does not strobe.
+set_case_analysis 1 [get_ports rst_n]
 
 source constraints/common.sdc
 source /opt/signoff/sdc.tcl

@@ -105,7 +105,10 @@ Resets
 asserted at any time, is released through a two-stage synchronizer on its own
 clock, and must be held low for at least four cycles of that clock. In
 ``shift`` the synchronizers are bypassed by ``test_mode``, so the tester drives
-both resets directly. Neither reset touches the pass-through.
+both resets directly. The tester must hold ``rst_n`` high while it shifts,
+because through the bypass the reset gates ready and valid outputs at once,
+and the shift constraints take it as constant. Neither reset touches the
+pass-through.
 
 ``rst_n`` is the AXI reset of every core-clock interface. The top must reset
 the partner channels (TCP offload engine, host DMA, placement engine, send
