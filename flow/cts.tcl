@@ -105,6 +105,11 @@ estimate_parasitics -placement
 # Setup is repaired at the slow corner and hold at the fast one. The margin leaves room
 # for the wire estimate's error against extraction.
 repair_timing -setup -hold -hold_margin 5
+
+# What that leaves is almost all scan-in pins whose launch register also starts a
+# setup-critical path, which the repair guards. A buffer before a scan-in pin delays
+# only the shift path, so these are repaired with the guard off.
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 

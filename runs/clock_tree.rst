@@ -146,3 +146,52 @@ registers also start setup-critical paths, which the repair guards. The global
 route stage therefore runs a second hold repair with that guard off (the
 buffers go before the scan-in pin and delay only the shift path) and a setup
 repair after it.
+
+Run ``cts_5``: hold repair with the setup guard off
+---------------------------------------------------
+
+After ``signoff_1`` showed hold misses of about 110 ps at every corner, all on
+scan-in pins, the stage got a second hold repair that may lose setup. A buffer
+before a scan-in pin delays only the shift path, and the first repair had
+stopped on exactly those pins::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6892 hold buffers.
+    [INFO RSZ-0046] Found 4298 endpoints with hold violations.
+        final |   0 |   8463 |   0 |  +1.6% |   5.003 |   0.000 | u_ort_match.u_align.g_slot[2].slot[71]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 8463 hold buffers.
+
+``cts_5`` comes from a rebuild from an empty build folder, with the frozen RTL
+of commit ``608eb43`` and the same synthesis, placement and tree as ``cts_4``
+plus this step. Synthesis and placement repeated their earlier figures
+exactly (156,498 cells, -4.7 ps after placement repair). Hold on wire
+estimates went from -66.5 ps to +3.7 ps. Setup went from -22.2 ps to
+-67.3 ps (TNS -4.2 ns), because detailed placement moved cells by up to 16 um
+to legalize the 8,463 new buffers. The worst paths now run from
+``u_ort_match.u_align.flush_pending`` to the ``pl_tdata`` port registers, a
+fan-out that was near its limit before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold buffers
+     - worst hold (ps)
+     - instances
+   * - ``cts_4``
+     - -22.2
+     - -3.02
+     - 6,892
+     - -66.5
+     - 180,981
+   * - ``cts_5``
+     - -67.3
+     - -4.21
+     - 15,355
+     - +3.7
+     - 199,343 (9,888 taps)
+
+The stage took 33 minutes at twelve threads. Whether the hold margin of 5 ps
+survives extraction is measured by the whole sign-off run that follows.

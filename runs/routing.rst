@@ -166,3 +166,21 @@ in ``route_1``, because a trial of the logic checks on a filled copy of the
 global-route database ran beside it for half an hour with up to 10 GB and was
 then stopped. The second pass ran at 7.5 minutes per tenth of the design,
 against 6 in ``route_1``.
+
+Global route of the rebuilt tree
+--------------------------------
+
+``grt_2`` routes ``cts_5``, which carries 8,463 more hold buffers than
+``cts_4``. The router needed twelve extra iterations (two for ``grt_1``) and
+ended with no overflow and 2.32 m of wire in 15 minutes::
+
+    Total         10486879       3393172           32.36%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2315682 um
+
+On the global route's parasitics setup is -230.5 ps (``grt_1`` -204.9 ps) and
+hold -57.4 ps (``grt_1`` -134.5 ps). The worst hold paths are still scan
+shifts into a late gated branch, for example from
+``u_irq_fifo.head_entry[0][373]`` (clock at 314.6 ps at FF) through six hold
+buffers into ``u_rx_ingress.verdict_entry[113]/SI`` (clock at 462.2 ps), so
+the buffers that the tree stage sized on wire estimates fall short once the
+clock wires are routed.
