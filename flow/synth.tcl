@@ -16,11 +16,34 @@ read_slang --top $design --keep-hierarchy --ignore-assertions {*}$files
 setattr -unset init
 hierarchy -check -top $design
 
+# check_class has no reset, so a recoded copy could not be matched to the RTL's
+setattr -set fsm_encoding {"none"} w:check_class
+
 # Macros and clock gates are instantiated by hand and must survive flattening
 setattr -set keep 1 t:fakeram* t:ICG*
 
-# Generic synthesis, no adder map. ABC maps once, for delay, at the end.
-synth -flatten -top $design -noabc
+# Generic synthesis, no adder map. ABC maps once, for delay, at the end. The coarse
+# steps are spelled out so that memory runs with -nowiden: a widened register array
+# names its words after the merged rows, and the RTL comparison then pairs them wrongly.
+synth -flatten -top $design -noabc -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+synth -flatten -top $design -noabc -run fine:
 opt -purge
 
 # Flip-flops keep their RTL names for the equivalence check

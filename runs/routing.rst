@@ -184,3 +184,25 @@ shifts into a late gated branch, for example from
 buffers into ``u_rx_ingress.verdict_entry[113]/SI`` (clock at 462.2 ps), so
 the buffers that the tree stage sized on wire estimates fall short once the
 clock wires are routed.
+
+One pass for the whole sign-off run
+-----------------------------------
+
+``route_3`` routes ``grt_2`` with a single pass (``DROUTE_END_ITER=0``), so
+that the final stage, the views and a whole sign-off run fit in the same
+working session after a rebuild from an empty build folder. The pass took
+62 minutes at twelve threads, in 47.7 GB at its peak with 8 GB in swap, and
+left what the first pass of ``route_1`` left::
+
+    [INFO DRT-0199]   Number of violations = 62058.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    Short                0      1   7130    293   1679     37    534     35    145
+    eolKeepOut           0      0  18123      0   2869      0   1792      0    120
+    [INFO DRT-0267] cpu time = 11:21:28, elapsed time = 01:02:34, memory = 44421.41 (MB), peak = 47727.70 (MB)
+
+The routing, DRC and LVS figures of ``signoff_2`` therefore describe a first
+pass, with about ten times the markers that three passes left in ``route_2``.
+For the last tenth of the pass the router ran at 7% of the processor, waiting
+on swap, because the process had outgrown the 48 GB of memory. More passes at
+twelve threads will be slowed the same way, and eight threads held 35 GB in
+the probe of ``drt_probe``.
