@@ -243,9 +243,14 @@ the runs as first written also passed on those copies.
        is taken, its response-last event carries only the QP number, so it
        pops the head entry of the new read.
      - serious
-     - Open. The event should carry the ORT entry index, and the ordering
-       engine should ignore it when the entry no longer belongs to the QP.
-     - none yet
+     - Open. An entry index in the event is not enough: the flush returns
+       the old read's entry to the head of the free list, so the new read
+       takes the same entry. The engine must tell a late event by a per-QP
+       count of flushed reads whose last segment has been looked up, or
+       hold such an entry back until its event arrives. A trial of the
+       count on a copy of ``ord_engine`` passes the test.
+     - ``ord_engine`` reopen unit test (fails: the late event releases
+       a fence and grants early, and frees the new read's entry)
    * - W3
      - Found by reading the design. A QP is closed with accepted inbound
        reads still in contexts or in the queue, and its IRD share is given to

@@ -138,6 +138,7 @@ where they are installed (`$PDK_ROOT`, `$FLOW_HOME/platforms/asap7`).
 | `bash .ci/run` | the test command: sign-off function checks with mutants and coverage, flow to placement with its checks and early sign-off, four-state run, unit tests, document check |
 | `make bench` | the top-level testbench, all runs |
 | `make unit` | the unit tests |
+| `make -C tests/unit/ord_engine reopen` | the test of review weakness W2 (a late response-last event after a QP close and reopen), which fails on the frozen RTL and is a listed miss in CI |
 | `make model` | both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place_repair`, `cts`, `global_route`, `route`, `route_repair`, `final` | the flow, one OpenROAD session per stage, databases in `build/sundress_rre/` (`DROUTE_END_ITER=N` caps the router's passes, `FINAL_FROM=route` skips the repair stage) |
 | `make views` | GDS, abstract LEF, Liberty at each corner, netlist, SPEF, SDC and pin order in `build/sundress_rre/views/` |
