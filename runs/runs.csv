@@ -24,3 +24,4 @@ signoff_1,RTL 608eb43,whole signoff run on route_2 (cut off by a machine stop af
 cts_5,RTL 608eb43,clock tree with a second hold repair (setup guard off) from an empty build folder,199343,29667,345.87 x 230.58,45.9,-67.3,-4209,3.7,,,,33,clock_tree.rst
 grt_2,RTL 608eb43,global route of cts_5,199343,29667,345.87 x 230.58,45.9,-230.5,-171600,-57.4,0,,,15,routing.rst
 route_3,RTL 608eb43,detailed route of grt_2 with one pass (DROUTE_END_ITER=0),199343,29667,345.87 x 230.58,45.9,,,,,62058 router markers,,75,routing.rst
+signoff_2,RTL 608eb43,whole signoff run by make signoff from an empty build folder on route_3,199343,29667,345.87 x 230.58,45.9,-286.4,-270200,-62.0,0,15 deck rules beyond stock,,,signoff_2.rst

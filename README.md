@@ -13,56 +13,56 @@ the flat timing.
 
 ![Routed sundress_rre](doc/images/layout.png)
 
-The picture is the routed GDS of run `route_2`, drawn from M3 to M7 (M3 red,
+The picture is the routed GDS of run `route_2` (three router passes), drawn from M3 to M7 (M3 red,
 M4 green, M5 blue, M6 orange, M7 purple) with the SRAM outlines in dark blue:
 QP-state banks, inbound read queue and outstanding-read table along the north
 edge, the four staging macros along the south edge, and the pass-through bus
 on M7 in the channel at x 40 to 80 um. `make layout-image` draws it from
 `build/sundress_rre/final.gds`.
 
-**The block is not signed off.** The first whole `signoff run` of the routed
-block (`signoff_1`) was cut off by a machine stop after two hours, with the
-misses listed below and in `signoff/pending`, and had no verdict.
-RTL freeze is declared (see State).
+**The block is not signed off.** The whole `signoff run` of the routed block
+(`signoff_2`) had not ended at this commit. Every miss it had reported is
+listed below and in `signoff/pending`. RTL freeze is declared (see State).
 
 ## Targets and results
 
 Figures name the run that made them, and `runs/runs.csv` has every run. The
-routed figures come from run `signoff_1`, the whole `signoff run` at commit
-`6ba954b` on the database of `route_2` (`runs/signoff_1.rst`), which stopped
-before all of its checks had reported. SRAM timing
-rests on the kit's typical-only fakeram views, derated 10%, so every timing,
-power and IR figure is an estimate.
+routed figures come from run `signoff_2`, the whole `signoff run` made by
+`make signoff` from an empty build folder at commit `9a14798`, on a block
+routed with one router pass (`runs/signoff_2.rst`). SRAM timing rests on the
+kit's typical-only fakeram views, derated 10%, so every timing, power and IR
+figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV | slack >= 0 | -250.5 ps, 5,665 endpoints, TNS -279.9 ns, with no repair after routing (-22.2 ps after the clock tree on wire estimates) | `signoff_1` (`cts_4`) |
-| Hold at SS and FF | slack >= 0 | -111.0 ps at SS, -109.3 ps at FF, almost all on scan-in pins | `signoff_1` |
-| Slew and capacitance | Liberty and SDC limits | 6,778 pins over the 320 ps slew limit at SS, 2 over capacitance | `signoff_1` |
-| Routing overflow | none before detailed routing | 0 (wire length 2.30 m) | `grt_1` |
-| Detailed routing | no violation | 5,455 router markers after three passes (62,228 after the first) | `route_2` |
-| DRC | no rule beyond a stock block's | 7 rules, 136 markers in 168 of 840 windows (M4 spacing and bends, V3, V4, M3 spacing) | `signoff_1` |
-| LVS | clean | 312 shorts | `signoff_1` |
-| Static IR drop | 3% per rail (21 mV) | not reported before the stop | `signoff_1` |
+| Setup at SS with OCV | slack >= 0 | -286.4 ps, 5,720 endpoints, TNS -270.2 ns, with no repair after routing (TT met) | `signoff_2` |
+| Hold at SS, TT and FF | slack >= 0 | -53.8 ps at SS, -55.7 ps at TT, -62.0 ps at FF, on scan-in pins | `signoff_2` |
+| Output budget in `func` | slack >= 0 | -24.7 ps into `scan_out[15]` at SS, every other output met | `signoff_2` |
+| Slew and capacitance | Liberty and SDC limits | 6,518 pins over the 320 ps slew limit at SS (434 at FF), 3 over capacitance | `signoff_2` |
+| Routing overflow | none before detailed routing | 0 (wire length 2.32 m) | `grt_2` |
+| Detailed routing | no violation | 62,058 router markers after one pass (5,455 after three passes in `route_2`) | `route_3` |
+| DRC | no rule beyond a stock block's | 15 rules, mostly M4 spacing and bends at x 250 um in the corridor, in 168 of 840 windows | `signoff_2` |
+| LVS | clean | 4,722 shorts | `signoff_2` |
+| Static IR drop | 3% per rail (21 mV) | not yet reported | `signoff_2` |
 | Receive beats | >= 95% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | bench `workload` |
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | bench `workload`, `requests` |
 | Pass-through latency | exactly 2 | 2 | bench `workload`, `passthrough` |
-| Own checks (scan shift, four-state outputs, SLVT share, utilization, macro clock pins) | `scripts/own_checks.sh` passes | not run on the routed netlist | |
-| Port registers against the mean clock arrival | 5% of the period (59 ps) | west edge within 28 ps at SS and 39 ps at FF (wire estimates) | `cts_4` |
+| Own checks (scan shift, four-state outputs, SLVT share, utilization, macro clock pins) | `scripts/own_checks.sh` passes | not yet run on the routed netlist | |
+| Port registers against the mean clock arrival | 5% of the period (59 ps) | not yet reported | `signoff_2` |
 | Signal layers | M1 to M7 | M2 to M7 for routing, pins on M4 to M7 | flow settings |
-| Size | about 50,000 instances | 156,498 cells after synthesis, 180,981 after the clock tree and its repair | `cts_4` |
-| Die area (frozen outline) | <= 79,751 um2 | 79,751 um2 (345.87 x 230.58 um) | `signoff_1` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff_1` |
-| Coverage (lines, branches) | 90% | 98.9%, 98.0% | `signoff_1` |
+| Size | about 50,000 instances | 156,498 cells after synthesis, 199,343 instances after the clock tree and its repair | `cts_5` |
+| Die area (frozen outline) | <= 79,751 um2 | 79,751 um2 (345.87 x 230.58 um) | `signoff_2` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff_2` |
+| Coverage (lines, branches) | 90% | passed (98.9% and 98.0% in `signoff_1`, same RTL and bench) | `signoff_2` |
 
-In `signoff_1`, `lock`, `size`, `bench`, `design`, `coverage`, `mutants`,
-`structure`, `equiv`, `gatesim`, `crossings`, `corners` and `power` passed,
-`frozen`, `rebuilt` and `antenna` had nothing to judge (no ECO start database,
-no committed view named, no antenna rules in the kit), and `drc`, `rtl`,
-`lvs`, `electrical` and `slack` failed. `ir`, `routing`, `clocks`, `sdc`,
-`constrained`, `exceptions`, `parasitics`, `placement`, `macros`, `grid`,
-`goals`, `record`, `levels` and `faults` had not reported.
+In `signoff_2`, `lock`, `design`, `size`, `bench`, `coverage`, `structure`,
+`equiv`, `gatesim`, `mutants`, `grid`, `crossings`, `placement`, `macros`,
+`parasitics`, `corners` and `power` passed, `frozen`, `rebuilt` and `antenna`
+had nothing to judge (no ECO start database, no committed view named, no
+antenna rules in the kit), and `lvs`, `rtl`, `drc`, `electrical` and `slack`
+failed with pending rows. `ir`, `clocks`, `sdc`, `constrained`, `exceptions`,
+`routing`, `goals`, `record`, `levels` and `faults` were still running.
 
 ## State
 
@@ -78,45 +78,49 @@ Closed:
   final netlists, with mutants and coverage in CI.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to
   GDS on the designed floorplan: scan swapped and stitched, the clock tree with
-  macro clock buffers and branch trim, global and detailed routing, fill, GDS
-  with the cells kept as instances, and the views at each corner with the pin
-  order (`make views`).
-- A first pass of the full design through the whole `signoff run`, both modes
-  and every corner (`signoff_1`), with every miss it reported in
-  `signoff/pending`. The run was cut off before its last checks.
+  macro clock buffers, branch trim and hold repair, global and detailed
+  routing, fill, GDS with the cells kept as instances, and the views at each
+  corner with the pin order (`make views`).
+- The flow from an empty build folder to GDS and views by `make signoff`, and
+  the whole `signoff run` of the routed block in both modes and at every
+  corner (`signoff_2`), whose reported misses are in `signoff/pending`.
 - The own checks (`scripts/own_checks.sh`) are written: scan shift through
   every chain, four-state outputs after reset, SLVT share, utilization, and
-  macro clock pins against the registers. They have not run on the routed
-  netlist.
+  macro clock pins against the registers.
 - RTL freeze (see below), and the frozen outline in the specification.
 - CI (`bash .ci/run`, from a clean clone with an empty HOME) passes at commit
-  `893357d`: 5 passed, 0 failed, in 37 minutes. The flow step to global
-  placement takes most of that, so CI misses its 20-minute aim.
+  `a835289`: 5 passed, 0 failed, in 30 minutes. The flow step to global placement takes most of
+  that, so CI misses its 20-minute aim.
 
 Open (each with its figure in `signoff/pending`):
-- Routing has not converged. The router needs about an hour a pass and 38 to
-  47 GB on this design, so `make route` wants a machine with 48 GB and swap,
+- Routing has not converged. The router needs about an hour a pass and up to
+  48 GB on this design, so `make route` wants a machine with 48 GB and swap,
   and a run to its own limit of 64 passes takes longer than a working session.
-  `route_2` stopped after three passes (`runs/routing.rst`), which leaves the
-  DRC, LVS and routing misses.
-- Timing after routing: setup -250.5 ps at SS, hold about -110 ps at every
-  corner, and slew on long nets. The repair stage on the routed database
-  (`flow/route_repair.tcl`) is written but has not run.
-- In `shift` mode, three ready outputs miss their budget from `rst_n` through
-  the reset bypass.
-- `rtl` fails in the small queue arrays that synthesis maps from memories; the
-  cause is not settled (`runs/signoff_1.rst`).
+  `signoff_2` ran on one pass (`route_3`, 62,058 markers), which leaves the
+  DRC, LVS and routing misses. Three passes left 5,455 (`route_2`).
+- Timing after routing: setup -286.4 ps at SS, hold -54 to -62 ps on scan-in
+  pins, slew on long nets and three capacitance misses. The repair stage on
+  the routed database (`flow/route_repair.tcl`) is written but has not run.
+- `rtl` fails because synthesis widened small register arrays, so the
+  comparison paired merged rows with the wrong RTL words
+  (`runs/rtl_check.rst`). With the rows renamed every output is proved equal.
+  Synthesis keeps the rows since commit `a835289`, which has not been through
+  the routed flow yet.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size`).
-- The checks that `signoff_1` had not reported when it stopped, and the own
-  checks on the routed netlist, have no result on the routed block.
-- Review weaknesses W1 (write-buffer depth follows `NUM_CONTEXTS`) and W2 (a
-  stale response-last event after a QP is closed and reopened) are open
-  (`doc/design_review.rst`). W2 has no test yet. Two mutant survivors are
-  argued equivalent, not proved (`runs/mutants.rst`).
-- `make signoff` has not been run from a clean checkout in one go. Its stages
-  ran one by one on this machine (the route with `DROUTE_END_ITER=2` and the
-  final stage with `FINAL_FROM=route`).
+- The checks of `signoff_2` that had not reported at this commit, and the own
+  checks on the routed netlist.
+- Review weakness W2 (a late response-last event after a QP is closed and
+  reopened) is real: its unit test (`make -C tests/unit/ord_engine reopen`)
+  fails on the frozen RTL and stands in CI as a listed miss. The fix needs an
+  RTL change, which the failing test now gives a reason for. W1 (write-buffer
+  depth follows `NUM_CONTEXTS`) is open too (`doc/design_review.rst`). Two
+  mutant survivors are argued equivalent, not proved (`runs/mutants.rst`).
+- `make signoff` ran from an empty build folder with the router capped at one
+  pass and without the repair after routing (`FINAL_FROM=route`). Its default
+  path through `route_repair` has not run.
+- The frozen outline is a goal in `signoff/sundress_rre.toml`, not yet in the
+  locked limits.
 - The kit update by ECO and the hand-off of a signed-off block are not done.
 
 RTL freeze: the RTL in `rtl/` is frozen as it stands since commit `608eb43`
