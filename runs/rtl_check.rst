@@ -88,6 +88,8 @@ Fix
 Synthesis writes out the coarse steps of ``synth`` with ``memory -nomap
 -nowiden`` and keeps the RTL coding of ``check_class``, and the sign-off
 configuration lists the moved CRC registers and the two constant event bits
-under ``[[retimed]]``. Neither has been through the whole flow yet: timing,
+under ``[[retimed]]`` (the constant bits are removed rather than moved, so
+that entry leans on the table's purpose and is to be checked by the random
+runs). Neither has been through the whole flow yet: timing,
 ``equiv``, the gate-level runs and the scan checks have not run on the new
 netlist, and the routed block of ``signoff_2`` still has the widened arrays.

@@ -97,3 +97,14 @@ workload = "test=workload"
 [[goal]]
 figure = "die_area_um2"
 max = 79751
+
+# Synthesis moves each CRC's word-count register behind its correction ROM, and
+# replaces two event code bits that always load 1 by constants. What they feed
+# rests on the random runs of the RTL comparison.
+[[retimed]]
+registers = ["u_rx_ingress.u_crc.stage_words_m1", "u_tx_egress.u_crc.stage_words_m1"]
+reason = "memory_dff moves the word-count register of each crc32c_512 behind the read port of its correction ROM"
+
+[[retimed]]
+registers = ["rx_ev_data[28]", "ort_ev_data[30]"]
+reason = "event code bits without reset whose next state is always 1, so synthesis replaces them by constants"

@@ -89,7 +89,8 @@ Closed:
   macro clock pins against the registers.
 - RTL freeze (see below), and the frozen outline in the specification.
 - CI (`bash .ci/run`, from a clean clone with an empty HOME) passes at commit
-  `a835289`: 5 passed, 0 failed, in 30 minutes. The flow step to global placement takes most of
+  `cbefa65`: 5 passed, 1 failed, in 30 minutes. The failure is the listed
+  test of review weakness W2 (see Open). The flow step to global placement takes most of
   that, so CI misses its 20-minute aim.
 
 Open (each with its figure in `signoff/pending`):
