@@ -5,11 +5,33 @@ source flow/setup.tcl
 load_stage route
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# The extraction rules have one corner, so the same SPEF is read into both analysis
+# corners
+proc extract_both {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+extract_both $build_dir/route.spef
 set ::clock_tree_built 1
 timing_setup
 set_propagated_clock [all_clocks]
 layer_setup
+
+set reports $build_dir/reports
+proc timing_summary {file} {
+  sta::redirect_file_begin $file
+  report_wns
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+}
+timing_summary $reports/route_repair_before.txt
+puts "Route repair: extracted at [clock format [clock seconds] -format %T]"
 
 # Masters and places before the repair, to find the cells that it changes
 set block [ord::get_db_block]
@@ -22,9 +44,15 @@ foreach inst [$block getInsts] {
 # the timing repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 5
+puts "Route repair: slew and capacitance repaired at [clock format [clock seconds] -format %T]"
+
+# Hold first, with the setup guard off, so that every miss gets its buffers. Setup
+# repair then works on the worst half of the failing endpoints, since a pass over
+# all of them did not end within an hour at global route.
 repair_timing -hold -hold_margin 5 -allow_setup_violations
-repair_timing -setup
+puts "Route repair: hold repaired at [clock format [clock seconds] -format %T]"
+repair_timing -setup -repair_tns 50
+puts "Route repair: setup repaired at [clock format [clock seconds] -format %T]"
 detailed_placement
 
 # A net keeps its old wires after a cell on it is resized, moved or added, so those
@@ -46,7 +74,13 @@ foreach inst [$block getInsts] {
 puts "Route repair: $changed cells changed or added"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
-set reports $build_dir/reports
-detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-
+set end_iter 64
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set end_iter $::env(DROUTE_END_ITER)
+}
+detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter $end_iter -verbose 1
 save_stage route_repair
+puts "Route repair: routed at [clock format [clock seconds] -format %T]"
+
+extract_both $build_dir/route_repair.spef
+timing_summary $reports/route_repair_after.txt

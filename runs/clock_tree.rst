@@ -195,3 +195,45 @@ fan-out that was near its limit before.
 
 The stage took 33 minutes at twelve threads. Whether the hold margin of 5 ps
 survives extraction is measured by the whole sign-off run that follows.
+
+Run ``cts_6``: the synthesis that keeps array rows
+--------------------------------------------------
+
+``cts_6`` repeats ``cts_5`` on the synthesis of commit ``a835289``, which keeps
+the RTL rows of register arrays (``runs/rtl_check.rst``), from an empty build
+folder. Synthesis gave 157,697 cells and 29,670 flops, the floorplan the same
+outline, and placement repair -6.3 ps (TNS -0.22 ns). The tree stage needed
+more hold buffers than before, because the first hold repair met three times
+as many failing endpoints::
+
+    final |  18 | 752 | 82 | 9 | 48 | +0.0% |  -24.992 | -81685.8 | -38.9 |  9 | pl_desc_valid
+    [INFO RSZ-0046] Found 15163 endpoints with hold violations.
+    final |   0 | 19548 |  0 | +3.7% | -92.894 | -49161.488 | u_rx_ingress.u_crc.partial[40]$_DFF_P_/SI
+    [INFO RSZ-0046] Found 4257 endpoints with hold violations.
+    final |   0 |  8505 |  0 | +1.6% |   5.000 |   0.000 | u_stage_buf.u_align.spare_data[142]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold buffers
+     - worst hold (ps)
+     - instances
+   * - ``cts_5``
+     - -67.3
+     - -4.21
+     - 15,355
+     - +3.7
+     - 199,343 (9,888 taps)
+   * - ``cts_6``
+     - -25.2
+     - -2.82
+     - 28,053
+     - +2.8
+     - 199,525 (9,888 taps)
+
+The stage took 45 minutes at twelve threads, most of it in the two hold
+repairs. Setup and hold here rest on wire estimates for the clock and data
+nets.

@@ -206,3 +206,63 @@ For the last tenth of the pass the router ran at 7% of the processor, waiting
 on swap, because the process had outgrown the 48 GB of memory. More passes at
 twelve threads will be slowed the same way, and eight threads held 35 GB in
 the probe of ``drt_probe``.
+
+Global route of ``cts_6``
+-------------------------
+
+``grt_3`` routes ``cts_6`` with the same settings. It needed the extra
+iterations again and ended without overflow, at 2.35 m of wire, in 14
+minutes of routing (17 for the stage)::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    Total         10486576       3450955           32.91%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2354948 um
+
+On the global route's parasitics, setup is -421.0 ps (TNS -336.7 ns) and hold
+-152.3 ps, against -230.5 ps and -57.4 ps in ``grt_2``. The two worst cases
+have clear causes:
+
+* Setup: the staging write select ``u_stage_buf.write_slot[1]`` drives the
+  4:1 write-data select of all four staging macros through a fan-out tree of
+  ``BUFx2`` cells with 32 loads each, then a long wire (257 ps in one
+  ``BUFx16f`` stage) into ``wd_in`` of ``u_stage_even_high``. The arrival is
+  2,142 ps against 1,721 ps required.
+* Hold: the QP-state macros are clocked about 250 ps after the write-buffer
+  registers that feed them (586 ps against 338 ps at FF), so a path of two
+  gates from ``u_ord_engine.wb_data[3][37]`` into ``u_qp_bank3`` misses by
+  152 ps. On wire estimates in ``cts_6`` the same macros met hold (+5.4 ps).
+  The difference is one wire. The macro's clock buffer ``clock_macro_5``
+  stands 5 um from the clock pin, but its input hangs on the net of
+  ``clkbuf_6_31_0_clk_regs``, the parent of the nearest leaf buffer, which
+  stands about 57 um away at (70, 174) um and drives twelve loads. At FF that
+  wire takes 42 ps on placement estimates and 160 ps on the global route's
+  parasitics, with a slew of 534 ps at the buffer's input::
+
+      61.8   13.3   15.1  294.4 ^ clkbuf_6_31_0_clk_regs/Y   placement estimate
+            147.0   42.2  336.6 ^ clock_macro_5/A
+      83.4   13.6   15.9  304.6 ^ clkbuf_6_31_0_clk_regs/Y   global route
+            533.6  159.7  464.3 ^ clock_macro_5/A
+
+  The clock wire estimate assumes M5, and the routed branch is far more
+  resistive. The macro feed needs a driver of its own near the macro.
+
+Neither is repaired before detailed routing, so that the whole sign-off run
+fits in this working session. The first needs a shorter write-data path
+(select copies per macro, or a register per bank next to its macros), the
+second a clock feed for the macros that is balanced on routed wires.
+
+One pass on the new synthesis
+-----------------------------
+
+``route_4`` routes ``grt_3`` with one pass, as ``route_3`` did. The pass took
+36 minutes at twelve threads and peaked at 47.8 GB, against 62 minutes for
+``route_3``, which had spent its last tenth waiting on swap. It leaves about
+the same number of markers::
+
+    [INFO DRT-0199]   Number of violations = 62210.
+    Short                0      2   7246    254   1566     25    590     29    144     20    116      5      6
+    eolKeepOut           0      0  18021      0   2975      0   1815      0    123      0     12      0      3
+    [INFO DRT-0267] cpu time = 06:28:14, elapsed time = 00:36:27, memory = 44376.91 (MB), peak = 47756.22 (MB)
+
+The routed wire is 2.01 m with 2.22 million vias, and the final stage and the
+GDS followed in three minutes.

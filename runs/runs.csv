@@ -25,3 +25,8 @@ cts_5,RTL 608eb43,clock tree with a second hold repair (setup guard off) from an
 grt_2,RTL 608eb43,global route of cts_5,199343,29667,345.87 x 230.58,45.9,-230.5,-171600,-57.4,0,,,15,routing.rst
 route_3,RTL 608eb43,detailed route of grt_2 with one pass (DROUTE_END_ITER=0),199343,29667,345.87 x 230.58,45.9,,,,,62058 router markers,,75,routing.rst
 signoff_2,RTL 608eb43,whole signoff run by make signoff from an empty build folder on route_3,199343,29667,345.87 x 230.58,45.9,-286.4,-270200,-62.0,0,15 deck rules beyond stock,,,signoff_2.rst
+rtl_10,RTL 608eb43 synthesis a835289,placement with setup repair from an empty build folder,157697,29670,345.87 x 230.58,45.9,-6.3,-224,10.6,,,,33,clock_tree.rst
+cts_6,RTL 608eb43 synthesis a835289,clock tree with both hold repairs,199525,29670,345.87 x 230.58,45.9,-25.2,-2824,2.8,,,,45,clock_tree.rst
+grt_3,RTL 608eb43 synthesis a835289,global route of cts_6,199525,29670,345.87 x 230.58,45.9,-421.0,-336723,-152.3,0,,,17,routing.rst
+route_4,RTL 608eb43 synthesis a835289,detailed route of grt_3 with one pass (DROUTE_END_ITER=0),199525,29670,345.87 x 230.58,45.9,,,,,62210 router markers,,37,routing.rst
+rr_1,RTL 608eb43 synthesis a835289,repair part of route_repair on a copy of route_4 (probe; not rerouted),,29670,345.87 x 230.58,45.9,-45.0,-720,-44.7,,,,38,route_repair.rst

@@ -13,7 +13,7 @@ the flat timing.
 
 ![Routed sundress_rre](doc/images/layout.png)
 
-The picture is the routed GDS of run `route_2` (three router passes), drawn from M3 to M7 (M3 red,
+The picture is the routed GDS of run `route_4` (one router pass), drawn from M3 to M7 (M3 red,
 M4 green, M5 blue, M6 orange, M7 purple) with the SRAM outlines in dark blue:
 QP-state banks, inbound read queue and outstanding-read table along the north
 edge, the four staging macros along the south edge, and the pass-through bus
@@ -21,48 +21,55 @@ on M7 in the channel at x 40 to 80 um. `make layout-image` draws it from
 `build/sundress_rre/final.gds`.
 
 **The block is not signed off.** The whole `signoff run` of the routed block
-(`signoff_2`) had not ended at this commit. Every miss it had reported is
-listed below and in `signoff/pending`. RTL freeze is declared (see State).
+(`signoff_3`) had not ended at this commit. Every miss it had reported is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run that made them, and `runs/runs.csv` has every run. The
-routed figures come from run `signoff_2`, the whole `signoff run` made by
-`make signoff` from an empty build folder at commit `9a14798`, on a block
-routed with one router pass (`runs/signoff_2.rst`). SRAM timing rests on the
-kit's typical-only fakeram views, derated 10%, so every timing, power and IR
-figure is an estimate.
+routed figures come from run `signoff_3`, the whole `signoff run` made by
+`make signoff` from an empty build folder at commit `14ad307`, on a block
+routed with one router pass and without the repair after routing
+(`runs/signoff_3.rst`). SRAM timing rests on the kit's typical-only fakeram
+views, derated 10%, so every timing, power and IR figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV | slack >= 0 | -286.4 ps, 5,720 endpoints, TNS -270.2 ns, with no repair after routing (TT met) | `signoff_2` |
-| Hold at SS, TT and FF | slack >= 0 | -53.8 ps at SS, -55.7 ps at TT, -62.0 ps at FF, on scan-in pins | `signoff_2` |
-| Output budget in `func` | slack >= 0 | -24.7 ps into `scan_out[15]` at SS, every other output met | `signoff_2` |
-| Slew and capacitance | Liberty and SDC limits | 6,518 pins over the 320 ps slew limit at SS (434 at FF), 3 over capacitance | `signoff_2` |
-| Routing overflow | none before detailed routing | 0 (wire length 2.32 m) | `grt_2` |
-| Detailed routing | no violation | 62,058 router markers after one pass (5,455 after three passes in `route_2`) | `route_3` |
-| DRC | no rule beyond a stock block's | 15 rules, mostly M4 spacing and bends at x 250 um in the corridor, in 168 of 840 windows | `signoff_2` |
-| LVS | clean | 4,722 shorts | `signoff_2` |
-| Static IR drop | 3% per rail (21 mV) | not yet reported | `signoff_2` |
+| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints, TNS -472.1 ns (TT: -92.3 ps, 66 endpoints) | `signoff_3` |
+| Hold at SS, TT and FF | slack >= 0 | -73.5 ps at SS, -103.0 ps at TT, -135.9 ps at FF (1,362, 2,525 and 4,084 endpoints) | `signoff_3` |
+| Output budget in `func` | slack >= 0 | -95.7 ps into `scan_out[11]` at SS, 4 endpoints | `signoff_3` |
+| Slew and capacitance | Liberty and SDC limits | 6,488 pins over the 320 ps slew limit at SS (473 at FF), 4 over capacitance (53.6 fF against 46.08 fF) | `signoff_3` |
+| Setup, hold and slew after the repair on the routed database | as above | -45.0 ps setup, -44.7 ps hold, 784 slew pins, before rerouting (probe) | `rr_1` |
+| Routing overflow | none before detailed routing | 0 (wire length 2.35 m) | `grt_3` |
+| Detailed routing | no violation | 62,210 router markers after one pass (5,455 after three passes in `route_2`) | `route_4` |
+| DRC | no rule beyond a stock block's | 13 rules, mostly M4 spacing and bends at x 251 um in the corridor, in 168 of 840 windows | `signoff_3` |
+| LVS | clean | 4,795 shorts | `signoff_3` |
+| Static IR drop | 3% per rail (21 mV) | not yet reported | `signoff_3` |
+| Port registers against the mean clock arrival | 5% of the period (59 ps) | not yet reported | `signoff_3` |
+| Macro clock pins against the register mean (own check) | 59 ps | 201.0 ps on extracted parasitics | `signoff_3` |
 | Receive beats | >= 95% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | bench `workload` |
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | bench `workload`, `requests` |
 | Pass-through latency | exactly 2 | 2 | bench `workload`, `passthrough` |
-| Own checks (scan shift, four-state outputs, SLVT share, utilization, macro clock pins) | `scripts/own_checks.sh` passes | not yet run on the routed netlist | |
-| Port registers against the mean clock arrival | 5% of the period (59 ps) | not yet reported | `signoff_2` |
+| SLVT share (own check) | <= 28% of instances | 5.55% | `signoff_3` |
+| Starting utilization (own check) | 46% | 45.7% | `signoff_3` |
+| Scan shift through every chain (own check) | every chain | 17 of 17 chains in 5,611 cycles | `signoff_3` |
+| Control outputs known after reset, four-state (own check) | every one | 16 of 16 for 600 cycles | `signoff_3` |
 | Signal layers | M1 to M7 | M2 to M7 for routing, pins on M4 to M7 | flow settings |
-| Size | about 50,000 instances | 156,498 cells after synthesis, 199,343 instances after the clock tree and its repair | `cts_5` |
-| Die area (frozen outline) | <= 79,751 um2 | 79,751 um2 (345.87 x 230.58 um) | `signoff_2` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff_2` |
-| Coverage (lines, branches) | 90% | passed (98.9% and 98.0% in `signoff_1`, same RTL and bench) | `signoff_2` |
+| Size | about 50,000 instances | 157,697 cells after synthesis, 199,525 instances after the clock tree and its repair | `cts_6` |
+| Die area (frozen outline) | <= 79,751 um2 | 79,751 um2 (345.87 x 230.58 um) | `signoff_3` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff_3` |
+| Coverage (lines, branches) | 90% | passed | `signoff_3` |
 
-In `signoff_2`, `lock`, `design`, `size`, `bench`, `coverage`, `structure`,
-`equiv`, `gatesim`, `mutants`, `grid`, `crossings`, `placement`, `macros`,
-`parasitics`, `corners` and `power` passed, `frozen`, `rebuilt` and `antenna`
-had nothing to judge (no ECO start database, no committed view named, no
-antenna rules in the kit), and `lvs`, `rtl`, `drc`, `electrical` and `slack`
-failed with pending rows. `ir`, `clocks`, `sdc`, `constrained`, `exceptions`,
-`routing`, `goals`, `record`, `levels` and `faults` were still running.
+In `signoff_3`, `lock`, `size`, `bench`, `design`, `structure`, `coverage`,
+`equiv`, `gatesim`, `mutants`, `crossings`, `placement`, `grid`, `parasitics`
+and `corners` passed, `frozen`, `rebuilt` and `antenna` had nothing to judge
+(no ECO start database, no committed view named, no antenna rules in the kit),
+`lvs`, `drc`, `electrical` and `slack` failed only on pending rows, and `rtl`
+failed only because its two pending rows are no longer needed (they are
+removed). `macros`, `power`, `ir`, `clocks`, `sdc`, `constrained`,
+`exceptions`, `routing`, `goals`, `record` and `levels` had not reported at
+this commit, while the run was in its timing audits.
 
 ## State
 
@@ -76,6 +83,8 @@ Closed:
 - The whole RTL at full size, a Python reference model, and the top-level
   testbench of ten runs, which pass on the RTL and on the synthesized and
   final netlists, with mutants and coverage in CI.
+- The RTL comparison (`rtl`): the synthesis that keeps the rows of register
+  arrays proves every output and register equal in `signoff_3`.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to
   GDS on the designed floorplan: scan swapped and stitched, the clock tree with
   macro clock buffers, branch trim and hold repair, global and detailed
@@ -83,43 +92,39 @@ Closed:
   corner with the pin order (`make views`).
 - The flow from an empty build folder to GDS and views by `make signoff`, and
   the whole `signoff run` of the routed block in both modes and at every
-  corner (`signoff_2`), whose reported misses are in `signoff/pending`.
-- The own checks (`scripts/own_checks.sh`) are written: scan shift through
-  every chain, four-state outputs after reset, SLVT share, utilization, and
-  macro clock pins against the registers.
-- RTL freeze (see below), and the frozen outline in the specification.
+  corner (`signoff_3`), whose reported misses are in `signoff/pending`.
+- The own checks (`scripts/own_checks.sh`) on the routed netlist of
+  `signoff_3`: scan shift, four-state outputs, SLVT share and utilization
+  pass, and the macro clock pins fail (see Open).
 - CI (`bash .ci/run`, from a clean clone with an empty HOME) passes at commit
   `cbefa65`: 5 passed, 1 failed, in 30 minutes. The failure is the listed
-  test of review weakness W2 (see Open). The flow step to global placement takes most of
-  that, so CI misses its 20-minute aim.
+  test of review weakness W2 (see Open). The flow step to placement takes most
+  of that, so CI misses its 20-minute aim.
 
 Open (each with its figure in `signoff/pending`):
-- Routing has not converged. The router needs about an hour a pass and up to
-  48 GB on this design, so `make route` wants a machine with 48 GB and swap,
-  and a run to its own limit of 64 passes takes longer than a working session.
-  `signoff_2` ran on one pass (`route_3`, 62,058 markers), which leaves the
-  DRC, LVS and routing misses. Three passes left 5,455 (`route_2`).
-- Timing after routing: setup -286.4 ps at SS, hold -54 to -62 ps on scan-in
-  pins, slew on long nets and three capacitance misses. The repair stage on
-  the routed database (`flow/route_repair.tcl`) is written but has not run.
-- `rtl` fails because synthesis widened small register arrays, so the
-  comparison paired merged rows with the wrong RTL words
-  (`runs/rtl_check.rst`). With the rows renamed every output is proved equal.
-  Synthesis keeps the rows since commit `a835289`, which has not been through
-  the routed flow yet.
+- Routing has not converged. `signoff_3` ran on one router pass (`route_4`,
+  62,210 markers), which leaves the DRC and LVS misses. Three passes left
+  5,455 in `route_2`, and a run to the router's own limit takes longer than a
+  working session.
+- Timing after routing: setup -458.9 ps at SS, hold -74 to -136 ps, slew on
+  long nets and four capacitance misses. The repair stage on the routed
+  database (`flow/route_repair.tcl`) has run only as a probe of its repair
+  part (`rr_1`), which brought setup to -45 ps before rerouting. Two causes
+  need design changes: the staging write select drives all four staging
+  macros through a deep fan-out tree and a long wire, and the macro clock
+  buffers hang on a clock net whose routed wire is far slower than its
+  estimate, so the macros are clocked about 200 ps late
+  (`runs/routing.rst`).
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size`).
-- The checks of `signoff_2` that had not reported at this commit, and the own
-  checks on the routed netlist.
 - Review weakness W2 (a late response-last event after a QP is closed and
   reopened) is real: its unit test (`make -C tests/unit/ord_engine reopen`)
-  fails on the frozen RTL and stands in CI as a listed miss. The fix needs an
-  RTL change, which the failing test now gives a reason for. W1 (write-buffer
+  fails on the frozen RTL and stands in CI as a listed miss. W1 (write-buffer
   depth follows `NUM_CONTEXTS`) is open too (`doc/design_review.rst`). Two
   mutant survivors are argued equivalent, not proved (`runs/mutants.rst`).
 - `make signoff` ran from an empty build folder with the router capped at one
   pass and without the repair after routing (`FINAL_FROM=route`). Its default
-  path through `route_repair` has not run.
+  path through `route_repair` has not run end to end.
 - The frozen outline is a goal in `signoff/sundress_rre.toml`, not yet in the
   locked limits.
 - The kit update by ECO and the hand-off of a signed-off block are not done.
