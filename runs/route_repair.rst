@@ -55,3 +55,17 @@ Setup came down mostly by resizing, and the 16,581 hold buffers are another
 order of the two repairs and a last hold pass need another look. These are
 probe figures on mixed parasitics, not routed results. The stage's own
 rerouting and its figures after a second extraction have not run.
+
+Run ``rr_2`` started the whole stage on a fresh copy of the same routed
+database with eight threads, with ``DROUTE_END_ITER=0``. It repeated the
+repair of ``rr_1`` with the same figures at every step (1,140 buffers for
+slew, 16,581 hold buffers, -45.011 ps after setup repair) and found 35,756 cells changed or added, whose nets lose
+their wires::
+
+    Route repair: 35756 cells changed or added
+
+It was then stopped after 35 minutes in ``global_route -end_incremental``,
+before detailed routing, because the sign-off run had started its routing
+check beside it and the two would not have fitted in memory together. The
+incremental global route of that many nets is a cost to plan for, next to
+the hour that a router pass takes.

@@ -30,3 +30,4 @@ cts_6,RTL 608eb43 synthesis a835289,clock tree with both hold repairs,199525,296
 grt_3,RTL 608eb43 synthesis a835289,global route of cts_6,199525,29670,345.87 x 230.58,45.9,-421.0,-336723,-152.3,0,,,17,routing.rst
 route_4,RTL 608eb43 synthesis a835289,detailed route of grt_3 with one pass (DROUTE_END_ITER=0),199525,29670,345.87 x 230.58,45.9,,,,,62210 router markers,,37,routing.rst
 rr_1,RTL 608eb43 synthesis a835289,repair part of route_repair on a copy of route_4 (probe; not rerouted),,29670,345.87 x 230.58,45.9,-45.0,-720,-44.7,,,,38,route_repair.rst
+rr_2,RTL 608eb43 synthesis a835289,whole route_repair stage on a copy of route_4 (stopped in the incremental global route),,29670,345.87 x 230.58,45.9,-45.0,-720,,,,,56,route_repair.rst

@@ -109,7 +109,9 @@ Open (each with its figure in `signoff/pending`):
 - Timing after routing: setup -458.9 ps at SS, hold -74 to -136 ps, slew on
   long nets and four capacitance misses. The repair stage on the routed
   database (`flow/route_repair.tcl`) has run only as a probe of its repair
-  part (`rr_1`), which brought setup to -45 ps before rerouting. Two causes
+  part (`rr_1`), which brought setup to -45 ps before rerouting, and as a
+  whole-stage run (`rr_2`) that was stopped in its incremental global route
+  to leave memory for the sign-off run. Two causes
   need design changes: the staging write select drives all four staging
   macros through a deep fan-out tree and a long wire, and the macro clock
   buffers hang on a clock net whose routed wire is far slower than its
