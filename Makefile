@@ -148,6 +148,7 @@ unit:
 	bash tests/unit/regs/run.sh
 	bash tests/unit/receive/run.sh
 	$(MAKE) -C tests/unit/ord_engine
+	$(MAKE) -C tests/unit/late_completion
 	$(MAKE) -C tests/unit/responder CRC=rtl
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC

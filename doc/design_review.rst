@@ -234,23 +234,40 @@ the runs as first written also passed on those copies.
        level and the receive pipeline depth need seven. The ``requests``
        run's same-bank burst then loses a QP word.
      - serious
-     - Open. ``NUM_CONTEXTS`` stays at 4, where the buffer holds seven. The
-       depth should be fixed at seven whatever the context count.
-     - ``requests`` at ``NUM_CONTEXTS`` = 3 (fails)
+     - Each bank's write buffer holds ``NUM_CONTEXTS`` + 3 entries, and never
+       fewer than seven. At 4 contexts the depth and the netlist are unchanged.
+     - ``requests`` at ``NUM_CONTEXTS`` = 3, run on a copy with the package
+       value changed. Every QP word now reads back right, where six reads
+       were wrong at depth six. The run still fails four latency checks, because
+       its cases give the fourth request of each bank 0 burst a free
+       context, which needs four contexts.
    * - W2
      - Found by reading the design. QP 5 is closed and reopened while the
        last beat of a segment of its old read waits on ``pl_``. When that beat
        is taken, its response-last event carries only the QP number, so it
        pops the head entry of the new read.
      - serious
-     - Open. An entry index in the event is not enough: the flush returns
-       the old read's entry to the head of the free list, so the new read
-       takes the same entry. The engine must tell a late event by a per-QP
-       count of flushed reads whose last segment has been looked up, or
-       hold such an entry back until its event arrives. A trial of the
-       count on a copy of ``ord_engine`` passes the test.
-     - ``ord_engine`` reopen unit test (fails: the late event releases
-       a fence and grants early, and frees the new read's entry)
+     - The flush counts in late_count, four spare bits of the QP word, the
+       freed reads whose L segment had found its read. While the count is
+       above zero the QP's response-last events are dropped, and each
+       flagged one counts it down. ``ort_match`` flags the event of an L
+       segment whose lookup found its read, also when its check was
+       poisoned. A first version poisoned the check in progress at every
+       bad response last of its QP. Read A's L segment with a wrong STag then
+       waited on ``pl_`` through the close and reopen, and when it was taken
+       its dropped event poisoned new read B's check, so B was placed bad and
+       QP 5 went to error. ``ord_engine`` now sends ``flush_start_valid`` and
+       ``flush_start_qp`` a cycle after a flush starts, and only that poisons
+       a check, at a close as well.
+     - ``late_completion`` unit test: the case above, the same with B in
+       three segments, and 1,008 close and release timings. The first
+       version fails both cases and 161 timings. Also the ``ord_engine``
+       reopen unit test, and the ``receive`` unit test, which fails with the
+       poisoning removed because its poisoned segments are then placed good.
+       No run shows a write-back into a reused entry, since in every case
+       run the old write-back lands before the new post's table write.
+       The message model closes and reopens a QP and finds the W2 pop
+       without late_count.
    * - W3
      - Found by reading the design. A QP is closed with accepted inbound
        reads still in contexts or in the queue, and its IRD share is given to
@@ -259,4 +276,31 @@ the runs as first written also passed on those copies.
      - minor
      - A rule for software in Sundress-RRE ports and registers: wait until
        QP_STATE_HI shows the inbound count at zero before reusing the share.
+     - none (software rule)
+   * - W4
+     - Found by reading the design. QP 4 is open with no read outstanding,
+       and a Read Response segment with a good CRC arrives. It is passed
+       marked bad with event 4, but ``ort_match`` sends a response-last event
+       for a segment whose lookup found no read only when its CRC is bad, so
+       QP 4 stays open, where Sundress-RRE ports and registers moves it to
+       error. A poisoned segment without L and with a good CRC behaves the
+       same.
+     - minor
+     - Open. Sending the event for every segment marked bad is a one-line
+       change in ``ort_match``. It would also move a reopened QP to error
+       whenever a flushed read's segment that found no read is taken after
+       the reopen, with a good CRC too, and the message model's done rule
+       must change with it.
+     - none. The ``errors`` run sends such a segment on QP 4, but a flush
+       that frees nothing may raise no event and QP 4 is not used again.
+   * - W5
+     - Found by the message model with close and reopen. A segment of QP
+       5's old read reaches the table check only after the reopen and is
+       compared with the new read's entry. If the new read reuses the old
+       sink STag and the segment's TO and length fit, the old data is placed
+       for the new read.
+     - minor
+     - A rule for software in Sundress-RRE ports and registers: no read with
+       the old sink STag on a reopened QP until the old read's responses can
+       no longer arrive.
      - none (software rule)

@@ -773,7 +773,7 @@ A write to QP_CONFIG acts on the QP in QP_INDEX as follows.
      - Outcome
    * - 0 to 1
      - Opens the QP with a fresh word (counts zero, no reads, error and fence
-       clear, MSN zero) and the written limits
+       clear, MSN zero) and the written limits. late_count is kept.
    * - 1 to 1
      - Changes only the limits. They apply to every event of the QP processed
        after ``reg_ack``.
@@ -842,9 +842,17 @@ cycles while traffic runs.
    * - 14 to 7
      - msn
      - Accepted Read Requests, low eight bits
-   * - 6 to 0
+   * - 6 to 3
+     - late_count
+     - Completions on ``pl_`` still owed by reads that a flush freed after
+       the table check of their last segment had found them (see
+       `Closing a QP and errors`_)
+   * - 2 to 1
      - spare
      - 0
+   * - 0
+     - post_waiting
+     - A post waits ungranted
 
 The table entry numbers depend on the allocation order, which is free, so a
 testbench checks only the counts and flags.
@@ -1036,7 +1044,8 @@ detail may or may not count the entry of that segment's read. Reads
 that were already granted get no further answer. Response segments that
 arrive afterwards for the QP find no outstanding read and give event 4.
 Afterwards a post on the QP is answered with kind 2 at once, a fence with
-kind 3, and a Read Request is dropped with event 7.
+kind 3, and a Read Request is dropped with event 7. An error QP leaves the
+error state only by a close followed by an open.
 
 For example, QP 9 at ORD 2 has reads A and B granted and post C waiting. A
 close answers C with kind 2 and raises event 8 with detail 3. Had a fence been
@@ -1044,8 +1053,33 @@ waiting instead of C, it would be answered with kind 3 and the detail would be
 2.
 
 A segment already passed to ``pl_`` when its read is flushed keeps the verdict
-it was given, and its completion on ``pl_`` then changes nothing. An error QP
-leaves the error state only by a close followed by an open.
+it was given, and its completion on ``pl_`` then changes nothing. This holds
+after a reopen too. The flush counts in late_count the reads whose last
+segment (L set) had already found its read in the table check, good or bad,
+and the block drops the QP's completions on ``pl_`` until the last of those
+has been taken. For example, QP 5 is closed while the last beat of read A
+waits with ``pl_tready`` low, and is reopened. Read B is granted and a fence is
+queried behind it. Taking A's last beat then neither releases the fence nor
+completes B, and B's segments are checked and placed as usual, also when A's
+segment was marked bad.
+
+A segment without L, or whose table check found no read, is not counted. If it
+is marked bad and its last beat is taken after the reopen and after every
+counted one, it moves the reopened QP to error.
+
+A segment of the old read that reaches the table check only after the reopen
+is checked against the reopened QP's reads like any other segment. It fails the
+STag, TO or length compare and moves the QP to error, unless the new read uses
+the old read's sink STag with a TO and length that the old segment fits, in
+which case the old data is placed for the new read. Software must therefore
+not post a read with the old read's sink STag on a reopened QP until the old
+read's responses can no longer arrive.
+
+A flush starts when the close takes effect, or when the completion of a bad
+segment is processed, which can be some cycles after its last beat is taken.
+A segment of the QP whose table check is still under way at that point is
+passed marked bad with event 4. Segments checked before that point keep their
+verdict.
 
 Read Requests already accepted on a closed QP are still answered, and its
 inbound_count keeps falling as they are sent. The QP must not be reopened, nor

@@ -32,8 +32,8 @@ buffers, at ``NUM_CONTEXTS`` = 4. Most of it does not depend on the context
 count: two 512-bit CRC32c trees, two 64-byte aligners and the 512-bit pipeline
 registers of both directions. ``NUM_CONTEXTS`` was tried at each accepted value
 from 3 to 6, which gave 151,283 to 170,891 cells, so none comes near the
-estimate. It stays at 4, because 3 fails the testbench (design review, finding
-W1). Below 3 the send stream would starve against host read latency. The
+estimate. It stays at 4, the count for which the testbench cases are
+generated. Below 3 the send stream would starve against host read latency. The
 planned size is therefore about 157,000 cells, and the runs table keeps the
 counts.
 
@@ -264,7 +264,7 @@ The ordering engine handles one event per cycle. It reads the QP word from
 its bank, registers it, and then updates it (count, IRD and ORD checks) in the
 next cycle, so an update is visible to the next cycle's event through a
 forward from the result register. A bank cannot read and write in one cycle, so each write-back waits in
-its bank's write buffer (``NUM_CONTEXTS`` + 3 entries) and retires in a cycle
+its bank's write buffer (``NUM_CONTEXTS`` + 3 entries, at least seven) and retires in a cycle
 with no read of that bank, while later reads bypass from it. The bypass
 address compares are made a cycle ahead, with the addresses, so only the data
 select sits in the loop.
@@ -314,10 +314,13 @@ than two entries of its write buffer are in use.
        head entry, counts granted_count down, grants the next ungranted entry
        if ORD allows, and releases a pending fence when the list becomes
        empty. A bad segment moves the QP to error instead and starts a flush.
+       While the QP's late_count is not zero the event is dropped
+       (see `Late completions`_).
    * - Flush step
      - Walks the QP's list one entry per slot, frees the entry, answers an
-       ungranted post with kind 2, and at the end answers a pending fence
-       with kind 3 and raises event 8.
+       ungranted post with kind 2, counts late_count up for an entry ahead of
+       the match pointer, and at the end answers a pending fence with kind 3
+       and raises event 8.
    * - Register access
      - Reads or writes the word for ``csr`` (QP_CONFIG, QP_STATE_LO and
        QP_STATE_HI).
@@ -326,6 +329,66 @@ than two entries of its write buffer are in use.
 the ordering pipeline, so a post never waits for table space. ``csr`` keeps
 IRD_SUM and refuses a QP write that would take it above 256, so the inbound
 read queue never overflows.
+
+Late completions
+----------------
+
+A read can be flushed after its last segment has been looked up and while
+that segment's last beat still waits on ``pl_``. The beat may be taken after
+the QP has been closed and reopened, and its response last carries only the QP
+number, so it would pop the head entry of the new read. The entry index would
+not tell them apart, because the flush puts the old entry at the head of the
+free list and the next post takes it at once.
+
+``ort_match`` gives a response last the last-segment flag only for a segment
+with L set whose lookup found its read, and it sends that event even when a
+flush has since poisoned the segment's check. The flush counts the entries it
+frees ahead of the match pointer in the QP word's late_count, so each counted
+entry is answered by exactly one flagged event. A flagged bad event that
+starts the flush is the head entry's own, so that entry is not counted. An
+open keeps late_count. While late_count is above zero, a response last on the
+QP is dropped, and a flagged one counts late_count down. Segments reach
+``pl_`` in lookup order, so every event of the QP up to the last counted one
+is late.
+
+At most seven such events are in flight (three segment slots, two done
+credits, the holding register and the pipeline), so four bits are enough.
+
+A segment without L, or whose lookup found no read, is not counted. Such a
+segment sends a response last only when its CRC is bad, or when its check
+found the read and failed the comparison. That event moves the QP to error if
+it is processed with late_count at zero. For example, QP 5 is closed while the
+last beat of a middle segment of read A, with a CRC error, waits on ``pl_``
+and A's L segment has not arrived. QP 5 is reopened, and taking that beat
+moves the new QP 5 to error and flushes it. A segment that found no read and
+has a good CRC sends no response last at all, so it never moves an open QP to
+error (design review, W4).
+
+Checks in flight at a flush
+---------------------------
+
+A flush can free the entry of a segment whose check is still under way, and a
+new post can take that entry. ``ord_engine`` therefore raises
+``flush_start_valid`` with ``flush_start_qp`` in the cycle after the event that
+starts a flush (a bad response last or a close). ``ort_match`` poisons its
+check in progress when the QP matches. It then drops the write-back and
+treats the segment as having no outstanding read, so the segment is passed
+marked bad with event 4. A poisoned segment with L set whose lookup found its
+read has already moved the match pointer, so its response last keeps the
+last-segment flag and is counted as late.
+
+The pulse costs one flip-flop, since ``flush_qp`` already holds the QP. The
+flush frees its first entry two cycles after the pulse, a post takes it a
+cycle later at the earliest, and the table write of that post comes one cycle
+after that. Any write-back from the pulse on is dropped, so an old check never
+writes into a reused entry. A lookup taken in the pulse cycle or later enters
+the ordering pipeline behind the flush and misses, so a check in
+``CHECK_IDLE`` is left alone.
+
+A response last that is dropped while late_count is above zero, or that finds
+its QP closed or in error, starts no flush and poisons nothing. Poisoning at
+the bad response last itself would mark a reopened QP's new read bad when the
+dropped event of a bad old read went by (design review, W2).
 
 Second review fixes
 -------------------
@@ -433,7 +496,7 @@ the next cycle's event, because the result of an event on the same QP is taken
 at the edge that registers the next word. A burst of ``NUM_CONTEXTS`` requests
 on one bank, the longest burst in which a context is still free, reads at edges
 4, 5, 6 and so on without a stall, because inbound requests always win the
-slot and the write buffer holds ``NUM_CONTEXTS`` + 3 entries.
+slot and the write buffer holds at least seven entries.
 
 
 Throughput

@@ -60,6 +60,10 @@ module ord_engine
   input  logic        done_read_last,
   input  logic        done_good,
 
+  // flush start, one cycle after the event that starts it
+  output logic        flush_start_valid,
+  output logic [9:0]  flush_start_qp,
+
   // QP table access from csr
   input  logic        csr_valid,
   output logic        csr_ready,
@@ -76,7 +80,9 @@ module ord_engine
   output logic [31:0] ev_data
 );
 
-  localparam int WB_DEPTH = NUM_CONTEXTS + 3;
+  // One entry per context and three more, but never fewer than the seven that the
+  // req_hold level and the receive pipeline depth need at three contexts
+  localparam int WB_DEPTH = NUM_CONTEXTS + 3 > 7 ? NUM_CONTEXTS + 3 : 7;
   localparam int OTHER_LEVEL = 2;
   localparam int HOLD_LEVEL = 1;
   localparam int SENT_DEPTH = 16;
@@ -269,6 +275,10 @@ module ord_engine
   logic       flush_active;
   logic [9:0] flush_qp;
   logic [8:0] flush_freed;
+  logic       flush_before_match;
+  logic       flush_match_valid;
+  logic [7:0] flush_match_ptr;
+  logic       flush_skip_head;
 
   // read stage registers
   logic                s_valid;
@@ -678,10 +688,12 @@ module ord_engine
   logic       flush_start;
   logic       flush_end;
   logic       qp_live;
+  logic       flush_looked_up;
   logic [7:0] head_next;
   logic [7:0] match_next;
 
   assign qp_live = word.valid && !word.error;
+  assign flush_looked_up = flush_before_match && !(flush_match_valid && word.ort_head == flush_match_ptr);
   assign head_next = ort_next[word.ort_head];
   assign match_next = ort_next[word.match_ptr];
 
@@ -696,6 +708,7 @@ module ord_engine
         csr_word.valid = 1'b1;
         csr_word.ird_limit = r_limits[9:5];
         csr_word.ord_limit = r_limits[4:0];
+        csr_word.late_count = word.late_count;
       end else if (!r_open && word.valid) begin
         csr_word.valid = 1'b0;
         csr_word.match_valid = 1'b0;
@@ -768,8 +781,8 @@ module ord_engine
               rel_push = 1'b1;
               rel_push_kind = REL_GRANTED;
             end else begin
-              // spare[0] marks the one post a QP may have waiting, always its tail
-              next_word.spare[0] = 1'b1;
+              // A QP has at most one waiting post, and it is always the tail
+              next_word.post_waiting = 1'b1;
             end
           end
         end
@@ -797,8 +810,16 @@ module ord_engine
           end
         end
 
+        // A read flushed after its last segment was looked up still sends its
+        // response last, possibly after a reopen. The flush counts such reads
+        // in late_count, and every event of the QP up to the last of them is
+        // dropped here.
         K_LAST: begin
-          if (qp_live && !r_good) begin
+          if (word.late_count != 4'd0) begin
+            if (r_flag) begin
+              next_word.late_count = word.late_count - 4'd1;
+            end
+          end else if (qp_live && !r_good) begin
             next_word.error = 1'b1;
             next_word.match_valid = 1'b0;
             flush_start = 1'b1;
@@ -817,8 +838,8 @@ module ord_engine
               end
             end else begin
               head_advance = 1'b1;
-              if (word.spare[0] && word.granted_count - 5'd1 < word.ord_limit) begin
-                next_word.spare[0] = 1'b0;
+              if (word.post_waiting && word.granted_count - 5'd1 < word.ord_limit) begin
+                next_word.post_waiting = 1'b0;
                 next_word.granted_count = word.granted_count;
                 grant = 1'b1;
                 grant_index = word.ort_tail;
@@ -833,8 +854,11 @@ module ord_engine
           if (word.list_valid) begin
             release_entry = 1'b1;
             release_index = word.ort_head;
+            if (flush_looked_up && !flush_skip_head) begin
+              next_word.late_count = word.late_count + 4'd1;
+            end
             if (!ort_granted[word.ort_head]) begin
-              next_word.spare[0] = 1'b0;
+              next_word.post_waiting = 1'b0;
               rel_push = 1'b1;
               rel_push_kind = REL_READ_FLUSHED;
             end
@@ -851,7 +875,7 @@ module ord_engine
             end
             next_word.granted_count = '0;
             next_word.match_valid = 1'b0;
-            next_word.spare[0] = 1'b0;
+            next_word.post_waiting = 1'b0;
             flush_end = 1'b1;
             event_valid = 1'b1;
             event_code = EV_FLUSH;
@@ -938,6 +962,16 @@ module ord_engine
   // flush walk
   always_ff @(posedge clk) begin
     if (rst) begin
+      flush_start_valid <= 1'b0;
+    end else begin
+      flush_start_valid <= flush_start;
+    end
+  end
+
+  assign flush_start_qp = flush_qp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       flush_active <= 1'b0;
       flush_qp <= '0;
       flush_freed <= '0;
@@ -949,6 +983,26 @@ module ord_engine
       flush_active <= 1'b0;
     end else if (r_valid && r_kind == K_FLUSH && release_entry) begin
       flush_freed <= flush_freed + 9'd1;
+    end
+  end
+
+  // Entries ahead of the match pointer have had their last segment looked up.
+  // A bad response last that starts the flush is itself the head's event, so
+  // the head is not counted as late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_before_match <= 1'b0;
+      flush_match_valid <= 1'b0;
+      flush_match_ptr <= '0;
+      flush_skip_head <= 1'b0;
+    end else if (flush_start) begin
+      flush_before_match <= 1'b1;
+      flush_match_valid <= word.match_valid;
+      flush_match_ptr <= word.match_ptr;
+      flush_skip_head <= r_kind == K_LAST && r_flag;
+    end else if (r_valid && r_kind == K_FLUSH && release_entry) begin
+      flush_before_match <= flush_looked_up;
+      flush_skip_head <= 1'b0;
     end
   end
 

@@ -44,6 +44,9 @@ module ort_match
   output logic         done_read_last,
   output logic         done_good,
 
+  input  logic         flush_start_valid,
+  input  logic [9:0]   flush_start_qp,
+
   output logic         pl_desc_valid,
   input  logic         pl_desc_ready,
   output logic [127:0] pl_desc_data,
@@ -88,6 +91,7 @@ module ort_match
   header_t          desc_header;
   logic [SLOTS-1:0] slot_checked;
   logic [SLOTS-1:0] slot_hit;
+  logic [SLOTS-1:0] slot_found;
   logic [SLOTS-1:0] slot_pass;
   logic [SLOTS-1:0] slot_crc_known;
   logic [SLOTS-1:0] slot_crc_ok;
@@ -113,6 +117,7 @@ module ort_match
   logic retire;
   logic check_done;
   logic check_hit;
+  logic check_found;
   logic check_pass;
 
   assign seg_ready = queue_ready && slots_ready;
@@ -188,6 +193,7 @@ module ort_match
   always_ff @(posedge clk) begin
     if (check_done) begin
       slot_hit[check_ptr] <= check_hit;
+      slot_found[check_ptr] <= check_found;
       slot_pass[check_ptr] <= check_pass;
     end
     if (seg_status_valid) begin
@@ -213,23 +219,24 @@ module ort_match
   ort_entry_t   writeback;
   logic         poison_q;
   logic         poison;
-  logic         bad_done;
+  logic         flush_hit;
   logic         compare_pass;
   logic         table_read;
   logic         table_write;
   logic [127:0] table_rdata;
 
   assign check_pending = check_ptr != write_ptr;
+  assign check_found = check_state != CHECK_WAIT;
   assign lookup_valid = check_state == CHECK_IDLE && check_pending;
   assign lookup_qp = check_header.qp;
   assign lookup_read_last = check_header.read_last;
 
-  // A bad segment of the same QP handed to ord_engine while this one is being
-  // checked will flush the QP and may free its entry, so the write-back is
-  // dropped and the segment is treated as having no outstanding read.
-  assign bad_done = done_valid && done_ready && !done_good && done_qp == check_header.qp
-                    && (check_state != CHECK_IDLE || (lookup_valid && lookup_ready));
-  assign poison = poison_q || bad_done;
+  // A flush that starts on the QP under check can free the segment's entry, so
+  // the write-back is dropped and the segment is treated as having no
+  // outstanding read. The flush frees its first entry two cycles after
+  // flush_start_valid, and a lookup taken from that cycle on misses anyway.
+  assign flush_hit = flush_start_valid && flush_start_qp == check_header.qp && check_state != CHECK_IDLE;
+  assign poison = poison_q || flush_hit;
 
   assign compare_pass = check_entry.sink_stag == check_header.stag
                         && check_entry.next_to == check_header.to
@@ -280,7 +287,7 @@ module ort_match
       poison_q <= 1'b0;
     end else begin
       check_ptr <= check_ptr + SLOT_BITS'(check_done);
-      poison_q <= check_state == CHECK_IDLE ? bad_done : poison && !check_done;
+      poison_q <= poison && !check_done;
       case (check_state)
         CHECK_IDLE: begin
           if (lookup_valid && lookup_ready) begin
@@ -393,14 +400,21 @@ module ort_match
   pl_desc_t   desc;
   logic [1:0] done_credit;
 
+  // A segment with L set whose lookup found its read has moved the QP's match
+  // pointer, so ord_engine expects its done even when a flush has since
+  // poisoned the check. Only such a done has read_last set.
+  logic head_found_last;
+
+  assign head_found_last = slot_found[retire_ptr] && retire_header.read_last;
   assign head_good = slot_crc_ok[retire_ptr] && slot_hit[retire_ptr] && slot_pass[retire_ptr];
-  assign head_done = slot_hit[retire_ptr] ? retire_header.read_last || !head_good : !slot_crc_ok[retire_ptr];
+  assign head_done = slot_hit[retire_ptr] ? retire_header.read_last || !head_good
+                                          : !slot_crc_ok[retire_ptr] || head_found_last;
 
   always_comb begin
     head_verdict.good = head_good;
     head_verdict.done = head_done;
     head_verdict.qp = retire_header.qp;
-    head_verdict.read_last = retire_header.read_last;
+    head_verdict.read_last = head_found_last;
   end
 
   // A segment's first beat leaves the queue only after its descriptor has

@@ -50,7 +50,9 @@ package sundress_pkg;
     logic match_valid;
     logic [7:0] match_ptr;
     logic [7:0] msn;
-    logic [6:0] spare;
+    logic [3:0] late_count;
+    logic [1:0] spare;
+    logic post_waiting;
   } qp_word_t;
 
   // Outstanding-read table entry, one word of the 256x128 macro

@@ -168,6 +168,8 @@ module sundress_rre
   logic [9:0]   done_qp;
   logic         done_read_last;
   logic         done_good;
+  logic         flush_start_valid;
+  logic [9:0]   flush_start_qp;
 
   // register crossing
   logic         cross_req;
@@ -297,6 +299,8 @@ module sundress_rre
     .done_qp            (done_qp),
     .done_read_last     (done_read_last),
     .done_good          (done_good),
+    .flush_start_valid  (flush_start_valid),
+    .flush_start_qp     (flush_start_qp),
     .csr_valid          (csr_qp_valid),
     .csr_ready          (csr_qp_ready),
     .csr_write          (csr_qp_write),
@@ -457,6 +461,8 @@ module sundress_rre
     .done_qp           (done_qp),
     .done_read_last    (done_read_last),
     .done_good         (done_good),
+    .flush_start_valid (flush_start_valid),
+    .flush_start_qp    (flush_start_qp),
     .pl_desc_valid     (pl_desc_valid),
     .pl_desc_ready     (pl_desc_ready),
     .pl_desc_data      (pl_desc_data),

@@ -12,6 +12,7 @@ const
   PL_DEPTH: 2;
   DONE_DEPTH: 2;
   IRQ_DEPTH: 4;
+  LATE_MAX: 15;
 
 type
   qp_t: scalarset(QP_COUNT);
@@ -24,6 +25,7 @@ type
   inb_count_t: 0..INBOUND_PER_QP;
   ord_t: 1..ORD_MAX;
   count_t: 0..IRD_LIMIT;
+  late_t: 0..LATE_MAX;
   kind_t: enum {GRANTED, FENCE_RELEASED, READ_FLUSHED, FENCE_FLUSHED};
   op_state_t: enum {OP_IDLE, OP_QUEUED, OP_POSTED, OP_RELEASED, OP_PLACED,
                     OP_COMPLETE, OP_FLUSHED};
@@ -31,6 +33,7 @@ type
   op_rec: record
     is_read: boolean;
     state: op_state_t;
+    before_reopen: boolean;
   end;
 
   word_rec: record
@@ -46,6 +49,7 @@ type
     tail: entry_t;
     match_valid: boolean;
     match_ptr: entry_t;
+    late_count: late_t;
   end;
 
   entry_rec: record
@@ -76,7 +80,10 @@ type
     qp: qp_t;
     op: op_t;
     last: boolean;
+    found: boolean;
     good: boolean;
+    corrupt: boolean;
+    late: boolean;
   end;
 
   irq_msg: record
@@ -99,6 +106,10 @@ var
   entry: array [entry_t] of entry_rec;
   flush_active: boolean;
   flush_qp: qp_t;
+  flush_before_match: boolean;
+  flush_match_valid: boolean;
+  flush_match_ptr: entry_t;
+  flush_skip_head: boolean;
 
   -- send queue engine
   ops: array [qp_t] of array [op_t] of op_rec;
@@ -119,6 +130,8 @@ var
   done_count: 0..DONE_DEPTH;
   corrupt_left: 0..1;
   close_left: 0..1;
+  open_left: 0..1;
+  stale_hit: array [qp_t] of boolean;
 
   -- responder side
   peer_issued: array [qp_t] of inb_count_t;
@@ -172,14 +185,14 @@ begin
   rel_count := rel_count + 1;
 end;
 
--- A kind 1 release is only correct once every earlier read's last data
+-- A kind 1 release is only correct once every earlier read of the same open
 -- reached placement.
 procedure release_fence(q: qp_t);
 var f: op_t;
 begin
   f := waiting_op(q);
   for o: op_t do
-    if o < f & ops[q][o].is_read then
+    if o < f & ops[q][o].is_read & !ops[q][o].before_reopen then
       assert ops[q][o].state = OP_PLACED | ops[q][o].state = OP_COMPLETE
         "fence released before an earlier read reached placement";
     end;
@@ -216,6 +229,65 @@ procedure clear_match(q: qp_t);
 begin
   word[q].match_valid := false;
   undefine word[q].match_ptr;
+end;
+
+-- A response last carries the read_last flag only for a last segment whose
+-- lookup found its read.
+function event_flag(m: pl_msg): boolean;
+begin
+  return m.found & m.last;
+end;
+
+-- A missed segment raises no response last unless its CRC failed.
+function raises_event(m: pl_msg): boolean;
+begin
+  return (m.found & (m.last | !m.good)) | (!m.found & m.corrupt);
+end;
+
+function late_events(q: qp_t): late_t;
+var n: late_t;
+begin
+  n := 0;
+  for i: 0..PL_DEPTH-1 do
+    if i < pl_count & pl_fifo[i].qp = q & pl_fifo[i].late then
+      n := n + 1;
+    end;
+  end;
+  for i: 0..DONE_DEPTH-1 do
+    if i < done_count & done_fifo[i].qp = q & done_fifo[i].late then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- The walk counts late reads from the head up to the match pointer as it
+-- stood here. Flagged events of the QP still in flight are marked late for
+-- the late_count check.
+procedure start_flush(q: qp_t; skip_head: boolean);
+begin
+  flush_active := true;
+  flush_qp := q;
+  flush_before_match := true;
+  flush_match_valid := word[q].match_valid;
+  if word[q].match_valid then
+    flush_match_ptr := word[q].match_ptr;
+  else
+    undefine flush_match_ptr;
+  end;
+  flush_skip_head := skip_head;
+  clear_match(q);
+  for i: 0..PL_DEPTH-1 do
+    if i < pl_count & pl_fifo[i].qp = q & raises_event(pl_fifo[i])
+       & event_flag(pl_fifo[i]) then
+      pl_fifo[i].late := true;
+    end;
+  end;
+  for i: 0..DONE_DEPTH-1 do
+    if i < done_count & done_fifo[i].qp = q & event_flag(done_fifo[i]) then
+      done_fifo[i].late := true;
+    end;
+  end;
 end;
 
 procedure push_done(m: pl_msg);
@@ -337,9 +409,12 @@ startstate "configure"
       undefine word[q].tail;
       word[q].match_valid := false;
       undefine word[q].match_ptr;
+      word[q].late_count := 0;
+      stale_hit[q] := false;
       for o: op_t do
         undefine ops[q][o].is_read;
         ops[q][o].state := OP_IDLE;
+        undefine ops[q][o].before_reopen;
       end;
       sq_next[q] := 0;
       undefine net_fifo[q];
@@ -357,6 +432,10 @@ startstate "configure"
     end;
     flush_active := false;
     undefine flush_qp;
+    undefine flush_before_match;
+    undefine flush_match_valid;
+    undefine flush_match_ptr;
+    undefine flush_skip_head;
     undefine sq_fifo;
     sq_count := 0;
     undefine rel_fifo;
@@ -367,6 +446,7 @@ startstate "configure"
     done_count := 0;
     corrupt_left := 1;
     close_left := 1;
+    open_left := 1;
     undefine irq_fifo;
     irq_count := 0;
     for c: ctx_t do
@@ -392,6 +472,7 @@ ruleset q: qp_t; read: boolean do
   begin
     ops[q][sq_next[q]].is_read := read;
     ops[q][sq_next[q]].state := OP_QUEUED;
+    ops[q][sq_next[q]].before_reopen := false;
     sq_fifo[sq_count].qp := q;
     sq_fifo[sq_count].op := sq_next[q];
     sq_count := sq_count + 1;
@@ -542,7 +623,10 @@ ruleset q: qp_t do
     seg_count[q] > 0 & pl_count < PL_DEPTH
   ==>
   var s: seg_msg;
-  var hit: boolean;
+  var live: boolean;
+  var found: boolean;
+  var pass: boolean;
+  var stale: boolean;
   var m: entry_t;
   begin
     s := seg_fifo[q][0];
@@ -552,13 +636,21 @@ ruleset q: qp_t do
     undefine seg_fifo[q][SEG_DEPTH-1];
     seg_count[q] := seg_count[q] - 1;
 
-    hit := word[q].valid & !word[q].in_error & word[q].match_valid;
-    if hit then
-      hit := entry[word[q].match_ptr].granted;
+    live := word[q].valid & !word[q].in_error;
+    stale := ops[q][s.op].before_reopen;
+    found := live & word[q].match_valid;
+    if found then
+      found := entry[word[q].match_ptr].granted;
     end;
-    if hit then
+    pass := false;
+    if found then
       m := word[q].match_ptr;
-      if entry[m].op != s.op then
+      pass := entry[m].op = s.op;
+      -- A segment of a flushed read can reach the lookup after the reopen. It
+      -- fails the STag compare, and the QP's own reads may then miss.
+      if stale then
+        stale_hit[q] := true;
+      elsif !pass & !stale_hit[q] then
         error "segment checked against the wrong entry";
       end;
       if s.last then
@@ -568,14 +660,17 @@ ruleset q: qp_t do
           word[q].match_ptr := entry[m].next;
         end;
       end;
-    elsif word[q].valid & !word[q].in_error then
+    elsif live & !stale & !stale_hit[q] then
       error "response on a good QP found no outstanding read";
     end;
 
     pl_fifo[pl_count].qp := q;
     pl_fifo[pl_count].op := s.op;
     pl_fifo[pl_count].last := s.last;
-    pl_fifo[pl_count].good := hit & !s.bad;
+    pl_fifo[pl_count].found := found;
+    pl_fifo[pl_count].good := found & pass & !s.bad;
+    pl_fifo[pl_count].corrupt := s.bad;
+    pl_fifo[pl_count].late := false;
     pl_count := pl_count + 1;
   end;
 end;
@@ -593,7 +688,7 @@ begin
     assert ops[m.qp][m.op].state = OP_RELEASED "placed a read that was not sent";
     ops[m.qp][m.op].state := OP_PLACED;
   end;
-  if m.last | !m.good then
+  if raises_event(m) then
     push_done(m);
   end;
 end;
@@ -604,19 +699,25 @@ rule "ord takes response last"
 var m: pl_msg;
 var q: qp_t;
 var h: entry_t;
+var live: boolean;
+var flag: boolean;
 begin
   m := done_fifo[0];
   pop_done();
   q := m.qp;
-  if !word[q].valid | word[q].in_error then
-    -- already flushed, nothing to do
-  elsif !m.good then
+  live := word[q].valid & !word[q].in_error;
+  flag := event_flag(m);
+  if word[q].late_count != 0 then
+    if flag then
+      word[q].late_count := word[q].late_count - 1;
+    end;
+  elsif live & !m.good then
     word[q].in_error := true;
-    clear_match(q);
-    flush_active := true;
-    flush_qp := q;
-  else
-    assert word[q].list_valid "response last on an empty list";
+    start_flush(q, flag);
+  elsif live & flag & word[q].list_valid then
+    if ops[q][m.op].before_reopen then
+      error "response last of a flushed read acts on the reopened QP";
+    end;
     h := word[q].head;
     if entry[h].op != m.op then
       error "response last pops the wrong entry";
@@ -639,6 +740,8 @@ begin
       word[q].waiting := false;
       grant_entry(q, word[q].tail);
     end;
+  elsif live & !ops[q][m.op].before_reopen then
+    error "response last on an empty list";
   end;
 end;
 
@@ -651,9 +754,22 @@ ruleset q: qp_t do
   begin
     close_left := 0;
     word[q].valid := false;
-    clear_match(q);
-    flush_active := true;
-    flush_qp := q;
+    start_flush(q, false);
+  end;
+
+  rule "csr opens QP"
+    requester_on & open_left > 0 & !word[q].valid & !flush_active
+  ==>
+  begin
+    -- late_count is kept, because late events of the closed QP can still arrive
+    open_left := 0;
+    word[q].valid := true;
+    word[q].in_error := false;
+    for o: op_t do
+      if ops[q][o].state != OP_IDLE & ops[q][o].state != OP_QUEUED then
+        ops[q][o].before_reopen := true;
+      end;
+    end;
   end;
 end;
 
@@ -664,10 +780,20 @@ rule "ord flush step"
 ==>
 var q: qp_t;
 var h: entry_t;
+var looked_up: boolean;
 begin
   q := flush_qp;
   if word[q].list_valid then
     h := word[q].head;
+    -- late reads, head up to the match pointer
+    looked_up := flush_before_match & !(flush_match_valid & h = flush_match_ptr);
+    if looked_up & !flush_skip_head then
+      assert word[q].late_count < LATE_MAX "late_count overflow";
+      word[q].late_count := word[q].late_count + 1;
+    end;
+    flush_before_match := looked_up;
+    flush_skip_head := false;
+
     -- a granted read is freed silently; its responses will miss
     if !entry[h].granted then
       word[q].waiting := false;
@@ -687,6 +813,10 @@ begin
     word[q].granted_count := 0;
     flush_active := false;
     undefine flush_qp;
+    undefine flush_before_match;
+    undefine flush_match_valid;
+    undefine flush_match_ptr;
+    undefine flush_skip_head;
   end;
 end;
 
@@ -826,6 +956,11 @@ invariant "every read ends on a good QP"
   forall q: qp_t do
     (word[q].valid & !word[q].in_error) ->
     forall o: op_t do
-      ops[q][o].state = OP_COMPLETE | !requester_on
+      !requester_on | ops[q][o].state = OP_COMPLETE | ops[q][o].before_reopen
     end
+  end;
+
+invariant "late_count matches the late events in flight"
+  forall q: qp_t do
+    (flush_active & flush_qp = q) | word[q].late_count = late_events(q)
   end;

@@ -44,6 +44,8 @@ module tb_ord_engine_reopen;
   logic [9:0]  done_qp = '0;
   logic        done_read_last = 1'b0;
   logic        done_good = 1'b0;
+  logic        flush_start_valid;
+  logic [9:0]  flush_start_qp;
   logic        csr_valid = 1'b0;
   logic        csr_ready;
   logic        csr_write = 1'b0;

@@ -23,7 +23,10 @@ module ord_standin
   output logic       done_ready,
   input  logic [9:0] done_qp,
   input  logic       done_read_last,
-  input  logic       done_good
+  input  logic       done_good,
+
+  output logic       flush_start_valid,
+  output logic [9:0] flush_start_qp
 );
 
   // Entries 240 to 255 are never allocated and take background writes
@@ -97,6 +100,7 @@ module ord_standin
       lookup_ready <= 1'b0;
       done_ready <= 1'b0;
       lookup_resp_valid <= 1'b0;
+      flush_start_valid <= 1'b0;
       for (int stage = 0; stage < LOOKUP_LATENCY; stage++) begin
         delay[stage] = '0;
       end
@@ -137,9 +141,12 @@ module ord_standin
       lookup_ready <= $urandom_range(99) < lookup_ready_percent;
 
       // dones pop the oldest read, or fail and flush the QP
+      flush_start_valid <= 1'b0;
       if (done_valid && done_ready) begin
         dones++;
         if (!done_good) begin
+          flush_start_valid <= !failed[done_qp];
+          flush_start_qp <= done_qp;
           failed[done_qp] = 1'b1;
           while (reads[done_qp].size() != 0) begin
             free_list.push_back(reads[done_qp].pop_front());

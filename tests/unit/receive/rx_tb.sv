@@ -64,6 +64,8 @@ module rx_tb;
   logic [9:0]   done_qp;
   logic         done_read_last;
   logic         done_good;
+  logic         flush_start_valid;
+  logic [9:0]   flush_start_qp;
 
   logic         pl_desc_valid;
   logic         pl_desc_ready = 1'b1;
@@ -144,6 +146,8 @@ module rx_tb;
     .done_qp           (done_qp),
     .done_read_last    (done_read_last),
     .done_good         (done_good),
+    .flush_start_valid (flush_start_valid),
+    .flush_start_qp    (flush_start_qp),
     .pl_desc_valid     (pl_desc_valid),
     .pl_desc_ready     (pl_desc_ready),
     .pl_desc_data      (pl_desc_data),
@@ -174,7 +178,9 @@ module rx_tb;
     .done_ready        (done_ready),
     .done_qp           (done_qp),
     .done_read_last    (done_read_last),
-    .done_good         (done_good)
+    .done_good         (done_good),
+    .flush_start_valid (flush_start_valid),
+    .flush_start_qp    (flush_start_qp)
   );
 
   // FPDU generator
@@ -414,6 +420,7 @@ module rx_tb;
     bit          read_last;
     bit          good;
     bit          done;
+    bit          done_last;
     int          desc_length;
   } segment_t;
 
@@ -494,7 +501,7 @@ module rx_tb;
             errors++;
           end
           if (expected.done) begin
-            done_due.push_back('{expected.qp, expected.read_last, expected.good});
+            done_due.push_back('{expected.qp, expected.done_last, expected.good});
           end
           void'(segment_expected.pop_front());
           segments_checked++;
@@ -597,9 +604,10 @@ module rx_tb;
     end
   endtask
 
-  // One Read Response segment and what the matcher must make of it
+  // One Read Response segment and what the matcher must make of it. A found
+  // segment whose check is poisoned has hit 0 and found 1.
   task automatic send_segment(logic [9:0] qp, logic [31:0] stag, logic [63:0] to, bit read_last, int length,
-                              bit corrupt, bit hit, bit pass);
+                              bit corrupt, bit hit, bit pass, bit found = 1'b0);
     bytes_t payload;
     bytes_t fpdu;
     segment_t expected;
@@ -622,7 +630,8 @@ module rx_tb;
     expected.to = to;
     expected.read_last = read_last;
     expected.good = !corrupt && hit && pass;
-    expected.done = hit ? (read_last || !expected.good) : corrupt;
+    expected.done = hit ? (read_last || !expected.good) : corrupt || (found && read_last);
+    expected.done_last = read_last && (hit || found);
     expected.desc_length = length;
     segment_expected.push_back(expected);
     desc_expected.push_back(expected);
@@ -669,6 +678,7 @@ module rx_tb;
     expected.read_last = 1'b0;
     expected.good = 1'b0;
     expected.done = 1'b1;
+    expected.done_last = 1'b0;
     expected.desc_length = 1426;
     segment_expected.push_back(expected);
     desc_expected.push_back(expected);
@@ -842,7 +852,7 @@ module rx_tb;
     send_segment(951, 32'h66, 64'h6000, 1'b1, 40, 1'b1, 1'b0, 1'b0);
     drain();
 
-    // TO mismatch, then a segment checked while the bad done of its own QP goes out,
+    // TO mismatch, then a segment checked while the flush of its own QP starts,
     // so its write-back must be dropped and it counts as having no outstanding read
     set_pressure(0, 100);
     pl_ready_percent = 100;
@@ -855,6 +865,18 @@ module rx_tb;
     send_segment(905, 32'h77, 64'h5010, 1'b1, 500, 1'b0, 1'b1, 1'b0);
     send_segment(904, 32'h88, 64'h7000, 1'b0, 1426, 1'b1, 1'b1, 1'b1);
     send_segment(904, 32'h88, 64'h7000 + 1426, 1'b0, 1426, 1'b0, 1'b0, 1'b0);
+    drain();
+
+    // The same with L set on the poisoned segment. Its lookup has moved the
+    // match pointer, so its done still goes out, bad and with read_last.
+    u_ord.post(908, 32'hC5, 64'hA000, 32'd500);
+    u_ord.post(909, 32'hC6, 64'hB000, 32'd2852);
+    while (u_ord.writes_pending()) begin
+      @(posedge clk);
+    end
+    send_segment(908, 32'hC5, 64'hA010, 1'b1, 500, 1'b0, 1'b1, 1'b0);
+    send_segment(909, 32'hC6, 64'hB000, 1'b0, 1426, 1'b1, 1'b1, 1'b1);
+    send_segment(909, 32'hC6, 64'hB000 + 1426, 1'b1, 1426, 1'b0, 1'b0, 1'b0, 1'b1);
     drain();
     u_ord.post(906, 32'h99, 64'h8000, 32'd3000);
     while (u_ord.writes_pending()) begin

@@ -62,7 +62,7 @@ module qp_stub
             words[qp_num].ort_head <= qp_num[7:0];
             words[qp_num].ort_tail <= ~qp_num[7:0];
             words[qp_num].msn <= 8'ha5;
-            words[qp_num].spare <= {5'd0, qp_num[9:8]};
+            words[qp_num][6:0] <= {5'd0, qp_num[9:8]};
           end
           words[qp_num].valid <= qp_wdata[31];
           words[qp_num].ird_limit <= qp_wdata[9:5];
