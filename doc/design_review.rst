@@ -258,7 +258,12 @@ the runs as first written also passed on those copies.
        its dropped event poisoned new read B's check, so B was placed bad and
        QP 5 went to error. ``ord_engine`` now sends ``flush_start_valid`` and
        ``flush_start_qp`` a cycle after a flush starts, and only that poisons
-       a check, at a close as well.
+       a check, at a close as well. A second case broke the count alone. A bad
+       middle segment of read A is taken on ``pl_`` while QP 5 is open, and
+       its completion waits for room in a full release queue. A close and an
+       open pass it, so it moves the reopened QP to error and a new post gets
+       kind 2. A QP_CONFIG write now waits until the completions taken before
+       it, at most three, have entered the pipeline, with any flush they start.
      - ``late_completion`` unit test: the case above, the same with B in
        three segments, and 1,008 close and release timings. The first
        version fails both cases and 161 timings. Also the ``ord_engine``
@@ -267,7 +272,10 @@ the runs as first written also passed on those copies.
        No run shows a write-back into a reused entry, since in every case
        run the old write-back lands before the new post's table write.
        The message model closes and reopens a QP and finds the W2 pop
-       without late_count.
+       without late_count. The second case and 25 timings of its last beat
+       around the close are in ``late_completion`` and all fail without the
+       wait. The message model finds it in 14 steps when the open does not
+       wait for the done queue.
    * - W3
      - Found by reading the design. A QP is closed with accepted inbound
        reads still in contexts or in the queue, and its IRD share is given to
@@ -304,3 +312,14 @@ the runs as first written also passed on those copies.
        the old sink STag on a reopened QP until the old read's responses can
        no longer arrive.
      - none (software rule)
+   * - W6
+     - Found by reading the design. Sundress-RRE ports and registers says that
+       ``reg_ack`` of a QP_CONFIG close follows the end of the flush, but
+       ``csr`` completes the write when the QP word is written, so a long or
+       stalled flush (release queue full) can end after ``reg_ack``.
+     - minor
+     - Open. A later write to the QP waits for the flush in the ordering
+       engine, so the order of events is kept, but software that reads the
+       flush as done at ``reg_ack`` can be wrong. Either ``csr`` waits for
+       the flush end or the text changes.
+     - none

@@ -595,8 +595,8 @@ Every post gets exactly one answer of kind 0 or 2 and every fence one of kind
 ``sq_req_ready`` is held low while the outstanding-read table (256 entries)
 has no room for the posts already in flight. ``sq_req_ready`` is also low
 during core reset and the sweep. While ``sq_rel_ready`` is low the answers are
-held in order, and the block may stop taking posts, fences and response data
-until it rises. The order of answers for different QPs is free.
+held in order, and the block may stop taking posts, fences, response data and
+QP_CONFIG writes until it rises. The order of answers for different QPs is free.
 
 
 Events
@@ -659,8 +659,9 @@ The register port uses a four-phase handshake on ``reg_clk``:
 Every access crosses to the core clock and back, so it takes several
 ``reg_clk`` cycles. An access to the QP table also waits for a free cycle of
 the ordering engine, where inbound requests, completions, posts and fences go
-first. ``reg_rdata`` is 0 on a write and on any access answered with
-``reg_err``.
+first. A write to QP_CONFIG also waits for completions already taken on
+``pl_`` (see `Closing a QP and errors`_). ``reg_rdata`` is 0 on a write and
+on any access answered with ``reg_err``.
 
 
 Register map
@@ -1066,6 +1067,24 @@ segment was marked bad.
 A segment without L, or whose table check found no read, is not counted. If it
 is marked bad and its last beat is taken after the reopen and after every
 counted one, it moves the reopened QP to error.
+
+A write to QP_CONFIG is ordered against completions on ``pl_`` by when the
+last beat is taken. A completion taken before ``reg_req`` of the write rises is
+processed before the write, together with the flush it starts. One taken
+after ``reg_ack`` is processed after the write, and one taken in between may
+fall on either side. A bad segment whose last beat is taken before the
+``reg_req`` of a close therefore moves the QP to error ahead of the close, and
+one taken before the ``reg_req`` of the open never reaches the reopened QP. The
+write waits for at most three completions and the flushes they start, but a
+completion or a flush step may need room for an answer on ``sq_rel_``, so the
+write can wait until ``sq_rel_ready`` rises.
+
+For example, QP 5 has read A granted and a fence waiting, and the send queue
+engine holds ``sq_rel_ready`` low with four answers for QPs 6 to 9 queued. A
+middle segment of A with a CRC error is taken on ``pl_``, and QP 5 is then
+closed and opened. QP 5 moves to error, its fence is answered with kind 3 and
+event 8 is raised before the close takes effect. The close may raise a second
+event 8 with detail 0. After the open, a post on QP 5 is granted with kind 0.
 
 A segment of the old read that reaches the table check only after the reopen
 is checked against the reopened QP's reads like any other segment. It fails the

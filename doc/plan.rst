@@ -323,7 +323,8 @@ than two entries of its write buffer are in use.
        and raises event 8.
    * - Register access
      - Reads or writes the word for ``csr`` (QP_CONFIG, QP_STATE_LO and
-       QP_STATE_HI).
+       QP_STATE_HI). A write waits for the completions ahead of it (see
+       `Writes behind completions`_).
 
 ``sq_req_ready`` is low while the free ORT entries do not exceed the posts in
 the ordering pipeline, so a post never waits for table space. ``csr`` keeps
@@ -363,6 +364,52 @@ and A's L segment has not arrived. QP 5 is reopened, and taking that beat
 moves the new QP 5 to error and flushes it. A segment that found no read and
 has a good CRC sends no response last at all, so it never moves an open QP to
 error (design review, W4).
+
+Writes behind completions
+-------------------------
+
+A response last can wait in the holding register for a long time, because it
+needs room in the release queue and the send queue engine may hold
+``sq_rel_ready`` low. A QP_CONFIG write needs no such room. If a close and an
+open passed the completion of a bad segment taken while the QP was open, that
+completion would move the reopened QP to error, although it is not counted in
+late_count (a segment without L). So ``ord_engine`` holds a QP_CONFIG write
+until the completions taken before it have entered the pipeline.
+
+The ``pl_`` handshake of a last beat writes the done buffer of ``ort_match``
+at the same edge, and ``done_valid`` is high from the next cycle, so there is
+no stage in which a taken completion is invisible. When ``ord_engine`` takes a
+write from ``csr`` it sets done_owed to 3, the most that the two-entry done
+buffer and the holding register can hold after that edge. Every response last
+that takes the slot counts done_owed down, and it clears in any cycle in which
+neither the buffer nor the holding register has a completion. The write takes
+the slot only when done_owed is zero or no completion is waiting, and no flush
+is busy. The rule is therefore:
+
+* a completion whose last beat was taken on ``pl_`` at or before the edge that
+  hands the write to ``ord_engine`` is processed first, together with any
+  flush it starts;
+* a completion taken later may be processed before or after the write.
+
+For example, QP 5 has read A granted and a fence waiting, and answers for QPs
+6 to 9 fill the release queue. A middle segment of A with a CRC error is taken
+on ``pl_``. A close written now waits until the send queue engine takes an
+answer, the completion moves QP 5 to error and the flush answers the fence
+with kind 3. Only then does the close act, on a QP already in error. A bad
+segment taken after the close was handed over either moves QP 5 to error
+first or meets the closed QP, and the open waits for it in turn, so neither
+reaches the reopened QP.
+
+A write waits for at most three completions and the flushes they start,
+besides every event of higher priority, and never for completions taken after
+it. Each of those completions needs room in the release queue, so a QP_CONFIG
+write can wait on ``sq_rel_ready``, as a close already did for its flush
+steps. Register reads do not wait. Holding the open alone would keep the
+reopened QP clean, but the close is held too so that a bad segment taken while
+the QP was open still raises its error and flush, as stated in Sundress-RRE
+ports and registers. done_owed is two flip-flops, and ``done_valid`` comes
+from a register of ``ort_match``, so the slot choice gains one gate and the
+bypass loop is unchanged.
 
 Checks in flight at a flush
 ---------------------------

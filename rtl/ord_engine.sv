@@ -375,6 +375,28 @@ module ord_engine
                       || (r_valid && (r_kind == K_LAST || (r_kind == K_CSR && r_flag)));
   assign sent_urgent = sent_count >= 5'(SENT_URGENT);
 
+  // A QP_CONFIG write must not pass a completion whose last beat was taken on
+  // pl_ before the write arrived, or a bad one could reach the QP after a
+  // reopen. The holding register and the done buffer of ort_match hold at most
+  // three, so the write lets three enter the pipeline, or waits until none is
+  // left, rather than wait for a stream of later ones.
+  logic [1:0] done_owed;
+  logic       done_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_owed <= '0;
+    end else if (csr_valid && csr_ready) begin
+      done_owed <= 2'd3;
+    end else if (!done_pending && !done_valid) begin
+      done_owed <= '0;
+    end else if (done_take && done_owed != 2'd0) begin
+      done_owed <= done_owed - 2'd1;
+    end
+  end
+
+  assign done_ahead = done_owed != 2'd0 && (done_pending || done_valid);
+
   // Inbound requests always win. Sent events move ahead of lookups and response
   // last once four are waiting, because sent_valid cannot be stalled.
   always_comb begin
@@ -419,7 +441,7 @@ module ord_engine
       p_kind = sq_hold_op ? K_FENCE : K_POST;
       p_qp = sq_hold_qp;
       sq_take = 1'b1;
-    end else if (csr_pending && !(csr_hold_write && flush_busy) && other_ok[csr_hold_qp[1:0]]) begin
+    end else if (csr_pending && !(csr_hold_write && (flush_busy || done_ahead)) && other_ok[csr_hold_qp[1:0]]) begin
       p_valid = 1'b1;
       p_kind = K_CSR;
       p_qp = csr_hold_qp;

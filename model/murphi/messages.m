@@ -84,6 +84,7 @@ type
     good: boolean;
     corrupt: boolean;
     late: boolean;
+    before_open: boolean;
   end;
 
   irq_msg: record
@@ -671,6 +672,7 @@ ruleset q: qp_t do
     pl_fifo[pl_count].good := found & pass & !s.bad;
     pl_fifo[pl_count].corrupt := s.bad;
     pl_fifo[pl_count].late := false;
+    pl_fifo[pl_count].before_open := false;
     pl_count := pl_count + 1;
   end;
 end;
@@ -712,10 +714,13 @@ begin
       word[q].late_count := word[q].late_count - 1;
     end;
   elsif live & !m.good then
+    if m.before_open then
+      error "completion taken before the open acts on the reopened QP";
+    end;
     word[q].in_error := true;
     start_flush(q, flag);
   elsif live & flag & word[q].list_valid then
-    if ops[q][m.op].before_reopen then
+    if ops[q][m.op].before_reopen | m.before_open then
       error "response last of a flushed read acts on the reopened QP";
     end;
     h := word[q].head;
@@ -745,11 +750,11 @@ begin
   end;
 end;
 
--- close from csr
+-- close and open from csr, each after the completions already taken on pl_
 
 ruleset q: qp_t do
   rule "csr closes QP"
-    close_left > 0 & word[q].valid & !flush_active
+    close_left > 0 & word[q].valid & !flush_active & done_count = 0
   ==>
   begin
     close_left := 0;
@@ -758,11 +763,16 @@ ruleset q: qp_t do
   end;
 
   rule "csr opens QP"
-    requester_on & open_left > 0 & !word[q].valid & !flush_active
+    requester_on & open_left > 0 & !word[q].valid & !flush_active & done_count = 0
   ==>
   begin
     -- late_count is kept, because late events of the closed QP can still arrive
     open_left := 0;
+    for i: 0..DONE_DEPTH-1 do
+      if i < done_count & done_fifo[i].qp = q then
+        done_fifo[i].before_open := true;
+      end;
+    end;
     word[q].valid := true;
     word[q].in_error := false;
     for o: op_t do

@@ -202,6 +202,18 @@ module tb_late_completion;
     step(8);
   endtask
 
+  task automatic fence(input int qp);
+    @(negedge clk);
+    sq_req_valid = 1'b1;
+    sq_req_op = 1'b1;
+    sq_req_qp = 10'(qp);
+    do @(posedge clk); while (!sq_req_ready);
+    @(negedge clk);
+    sq_req_valid = 1'b0;
+    sq_req_op = 1'b0;
+    step(8);
+  endtask
+
   // One-beat segment, payload from lane 16 and at most 48 bytes
   task automatic segment(input int qp, input logic [31:0] stag, input logic [63:0] to, input int length,
                          input bit read_last, input bit crc_ok);
@@ -231,6 +243,7 @@ module tb_late_completion;
     @(negedge clk);
     rst = 1'b1;
     pl_tready = 1'b1;
+    sq_rel_ready = 1'b1;
     step(3);
     rst = 1'b0;
     while (init_busy) begin
@@ -348,6 +361,103 @@ module tb_late_completion;
     expect_answers(2);
   endtask
 
+  // Read A is granted on QP 5 with a fence behind it, and the send queue
+  // engine holds sq_rel_ready low while answers for QPs 6 to 9 fill the release
+  // queue. A middle segment of A with a CRC error has its last beat taken on
+  // pl_ either while QP 5 is open (offset -1) or offset cycles after the close
+  // is offered. One answer is let out during the close and the rest only after
+  // the open is written. Whatever the offset, the bad segment must never reach
+  // the reopened QP, which takes read B with kind 0.
+  task automatic bad_middle_close(input int offset);
+    qp_word_t word;
+    int close_done;
+    int open_done;
+    int answers;
+    if (offset < 0) begin
+      start_case("bad middle before close");
+    end else begin
+      start_case($sformatf("bad middle at close, offset %0d", offset));
+    end
+    for (int qp = 6; qp < 10; qp++) begin
+      open_qp(qp);
+    end
+    post(QP, 32'hA, 64'h1010, 32'd128);
+    sq_rel_ready = 1'b0;
+    fence(QP);
+    for (int qp = 6; qp < 10; qp++) begin
+      post(qp, 32'(qp), 64'(qp) << 12, 32'd32);
+    end
+    check(!u_ord.rel_room, "release queue not full before the segment");
+
+    pl_tready = offset < 0;
+    segment(QP, 32'hA, 64'h1010, 32, 1'b0, 1'b0);
+    step(20);
+    if (offset < 0) begin
+      expect_verdict(64'h1010, 1'b0, "read A, middle segment");
+    end
+
+    close_done = -1;
+    fork
+      begin
+        csr_access(1'b1, QP, 32'd0);
+        close_done = ord_ev_code.size();
+      end
+      begin
+        step(offset);
+        pl_tready = 1'b1;
+      end
+      begin
+        step(10);
+        sq_rel_ready = 1'b1;
+        @(negedge clk);
+        sq_rel_ready = 1'b0;
+      end
+    join
+    if (offset < 0) begin
+      check(close_done > 0 && ord_ev_code[0] == EV_FLUSH,
+            "close answered before the completion of the bad segment was processed");
+    end
+    for (int count = 0; count < 40 && u_ord.flush_active; count++) begin
+      @(posedge clk);
+    end
+
+    fork
+      begin
+        open_qp(QP);
+        open_done = ord_ev_code.size();
+      end
+      begin
+        step(10);
+        sq_rel_ready = 1'b1;
+      end
+    join
+    step(40);
+    expect_verdict(64'h1010, 1'b0, "read A, middle segment");
+    check(ord_ev_code.size() == open_done,
+          $sformatf("%0d ord_engine events after the open, expected none", ord_ev_code.size() - open_done));
+
+    read_qp(QP, word);
+    check(word.valid && !word.error && !word.list_valid && word.late_count == 0,
+          $sformatf("reopened QP 5 valid %0d error %0d list_valid %0d late_count %0d, expected 1 0 0 0",
+                    word.valid, word.error, word.list_valid, word.late_count));
+    answers = rel_kind.size();
+    post(QP, 32'hB, 64'h2010, 32'd32);
+    step(10);
+    check(rel_kind.size() == answers + 1 && rel_kind[answers] == REL_GRANTED,
+          $sformatf("post B on the reopened QP answered with kind %0d, expected 0",
+                    rel_kind.size() > answers ? rel_kind[answers] : -1));
+    check(rel_kind.size() == 7 && rel_kind[5] == REL_FENCE_FLUSHED,
+          $sformatf("%0d answers, expected 7 with the fence answered by kind 3", rel_kind.size()));
+
+    segment(QP, 32'hB, 64'h2010, 32, 1'b1, 1'b1);
+    for (int qp = 6; qp < 10; qp++) begin
+      segment(qp, 32'(qp), 64'(qp) << 12, 32, 1'b1, 1'b1);
+    end
+    step(40);
+    expect_verdict(64'h2010, 1'b1, "read B");
+    expect_final(1'b0);
+  endtask
+
   // Mode 0: A and B have good L segments. Mode 1: A's L segment has a CRC
   // error. Mode 2: as 0, then read D is posted after the reopen, its L segment
   // is looked up and QP 5 is closed and reopened once more. QP 5 is closed
@@ -398,9 +508,20 @@ module tb_late_completion;
   initial begin
     int sweep_cases [3];
     int sweep_failures [3];
+    int close_cases;
+    int close_failures;
 
     bad_old_last();
     bad_old_last_middle();
+    bad_middle_close(-1);
+    close_cases = 0;
+    close_failures = 0;
+    for (int offset = 0; offset < 25; offset++) begin
+      bad_middle_close(offset);
+      close_cases++;
+      close_failures += int'(case_errors != 0);
+    end
+    $display("bad middle at close: %0d of %0d cases failed", close_failures, close_cases);
 
     for (int mode = 0; mode < 3; mode++) begin
       sweep_cases[mode] = 0;
