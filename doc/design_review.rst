@@ -298,9 +298,19 @@ the runs as first written also passed on those copies.
        change in ``ort_match``. It would also move a reopened QP to error
        whenever a flushed read's segment that found no read is taken after
        the reopen, with a good CRC too, and the message model's done rule
-       must change with it.
-     - none. The ``errors`` run sends such a segment on QP 4, but a flush
-       that frees nothing may raise no event and QP 4 is not used again.
+       must change with it. The ``late_completion`` sweep expects the
+       present behaviour for such old segments (the reopened QP stays
+       clean), so with the one-line change 210 of its 1,008 timings fail.
+       The sweep and the text on late segments in Sundress-RRE ports and
+       registers must be brought into line with the fix.
+     - ``no_read`` unit test of ``ort_match`` and ``ord_engine``, which
+       fails on the current RTL and runs in CI as a listed miss. QP 4 gets
+       a stray L segment, a stray middle segment, and a second L segment
+       after its only read has completed, all with a good CRC. In each case
+       QP 4 stays open with no event 8, a later post is granted, a fence
+       waits and a Read Request is accepted. The same stray segment with a
+       CRC error passes. The ``errors`` run sends such a segment on QP 4 but
+       does not use QP 4 again.
    * - W5
      - Found by the message model with close and reopen. A segment of QP
        5's old read reaches the table check only after the reopen and is
@@ -322,4 +332,9 @@ the runs as first written also passed on those copies.
        engine, so the order of events is kept, but software that reads the
        flush as done at ``reg_ack`` can be wrong. Either ``csr`` waits for
        the flush end or the text changes.
-     - none
+     - ``close_ack`` unit test of ``reg_front``, ``csr`` and ``ord_engine``,
+       which fails on the current RTL and runs in CI as a listed miss. QP 5
+       is closed with three entries to free while a full release queue
+       stalls the flush, and again with seventeen entries and no stall.
+       ``reg_ack`` comes 572 ns and 41 ns before event 8, and a read of
+       QP_STATE_HI after the stalled close still shows two reads granted.
