@@ -244,7 +244,14 @@ have clear causes:
             533.6  159.7  464.3 ^ clock_macro_5/A
 
   The clock wire estimate assumes M5, and the routed branch is far more
-  resistive. The macro feed needs a driver of its own near the macro.
+  resistive. That net is long in itself: its driver stands in the channel
+  at x 70 um, and its other loads are ten leaf buffers at x 153 to 166 um,
+  so the two QP-bank macro buffers at x 115 um tap a wire of about 100 um
+  with twelve loads. Choosing instead the parent driver nearest each macro
+  pin does not help: in a trial of the tree stage on ``rtl_10`` those
+  drivers stood 27 to 97 um from the pins (57 um for ``u_qp_bank3``), and
+  the trial was stopped there. The macro feed needs a driver of its own near
+  the macro, balanced on routed parasitics.
 
 Neither is repaired before detailed routing, so that the whole sign-off run
 fits in this working session. The first needs a shorter write-data path

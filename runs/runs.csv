@@ -31,3 +31,4 @@ grt_3,RTL 608eb43 synthesis a835289,global route of cts_6,199525,29670,345.87 x 
 route_4,RTL 608eb43 synthesis a835289,detailed route of grt_3 with one pass (DROUTE_END_ITER=0),199525,29670,345.87 x 230.58,45.9,,,,,62210 router markers,,37,routing.rst
 rr_1,RTL 608eb43 synthesis a835289,repair part of route_repair on a copy of route_4 (probe; not rerouted),,29670,345.87 x 230.58,45.9,-45.0,-720,-44.7,,,,38,route_repair.rst
 rr_2,RTL 608eb43 synthesis a835289,whole route_repair stage on a copy of route_4 (stopped in the incremental global route),,29670,345.87 x 230.58,45.9,-45.0,-720,,,,,56,route_repair.rst
+signoff_3,RTL 608eb43 synthesis a835289,whole signoff run by make signoff from an empty build folder on route_4 (SIGNOFF FAIL; every check reported),199525,29670,345.87 x 230.58,45.9,-458.9,-472100,-135.9,0,42092 router violations; 13 deck rules beyond stock,,219,signoff_3.rst

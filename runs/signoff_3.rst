@@ -23,11 +23,16 @@ clock tree (``cts_6``)          45          setup -25.2 ps, hold +2.8 ps (estima
 global route (``grt_3``)        17          no overflow, 2.35 m
 detailed route (``route_4``)    37          one pass, 62,210 router markers
 final stage, GDS and views      14          SPEF of each corner
-``signoff run``                 over 120    still running at this commit
+``signoff run``                 219         SIGNOFF FAIL, every check reported
+own checks                      4           4 of 5 pass
 ==============================  ==========  ==========================================
 
 Results
 -------
+
+The run ended with every check reported::
+
+    SIGNOFF FAIL sundress_rre (not signed off): 20 passed; failed: rtl, routing, ir, clocks; open: drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =============  =======  =====================================================
 check          result   figure
@@ -37,19 +42,28 @@ size           pass
 bench          pass     14 of 14 items
 design         pass
 structure      pass
-coverage       pass
+coverage       pass     98.9% of lines, 98.0% of branches
 equiv          pass
 gatesim        pass     20 of 20 runs on both netlists
-mutants        pass     2 of 2 items (28 of 30, 20 of 20)
+mutants        pass     28 of 30, 20 of 20 in control logic
 crossings      pass
 placement      pass
 grid           pass     7 of 7 items
 parasitics     pass
 corners        pass     11 of 11 items
-frozen         N/A      no start database before the ECO
-rebuilt        N/A      no committed view is named
-antenna        N/A      the kit has no antenna rules
+power          pass     138.9 mW in the workload, 66.5 mW of it in the macros
+macros         pass     15 of 15 items
+exceptions     pass     17 exceptions, 312 endpoints
+constrained    pass     19 of 19 items
+sdc            pass     23 of 23 items
+goals          pass     die area 79,751 um2 against the frozen outline
 rtl            fail     only the two pending rows that are no longer needed
+routing        fail     42,092 router violations after one pass; no open,
+                        no net above M7
+ir             fail     VSS 5.25% (36.8 mV), VDD 3.21% (22.5 mV) against 3%
+clocks         fail     port skew in func 184.0 ps against 59.3 ps (345 to
+                        369 of 5,433 port registers); clock slew 354.6 ps
+                        at TT against 60 ps on 73 pins
 lvs            open     4,795 shorts
 drc            open     13 rules beyond a stock block's in 168 of 840
                         windows; 64,802 stock markers not judged
@@ -60,13 +74,27 @@ slack          open     setup func SS -458.9 ps and TT -92.3 ps; output
                         setup func SS -95.7 ps; hold -73.5 ps SS,
                         -103.0 ps TT, -135.9 ps FF in both modes; 27 of 36
                         items pass
+frozen         N/A      no start database before the ECO
+rebuilt        N/A      no committed view is named
+antenna        N/A      the kit has no antenna rules
+levels         N/A      no macro is a hardened block
+faults         N/A      no [[fault]] is listed
+record         N/A      17 figures written to ``runs/signoff.csv``, not
+                        compared
 =============  =======  =====================================================
 
-``macros``, ``power``, ``ir``, ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``routing``, ``goals``, ``record`` and ``levels`` had not
-reported at this commit. The run was then in its timing audits, which take
-one STA session at a time on one thread (the ``func`` audit alone took over
-an hour).
+``routing``, ``ir`` and ``clocks`` reported for the first time in a whole run,
+and their misses now stand in ``signoff/pending``. The timing checks took
+most of the time. Each STA session runs alone on one thread, and the timing
+audit took about an hour for each mode, after which the routing check ran
+most of its tiles one after another. The routing check counts what one router pass
+leaves, as ``drc`` and ``lvs`` do. The IR drop is worst beside the south
+staging macros, for both rails, with the supplies taken as ideal at the 16
+M9 pin shapes of each rail. The clock misses are in the leaf nets of the
+staging skid-slot clock gates, where one ``BUFx12f`` drives ten flops spread
+over 70 to 80 um, so those flops (among them a scan chain's last flop, which
+counts as a port register) are clocked about 180 ps after the mean and with
+a slow edge.
 
 What changed against ``signoff_2``
 ----------------------------------
@@ -115,8 +143,9 @@ their own::
     utilization  PASS   45.7% (target 46% +- 2)
     clock_skew   FAIL   macro clock pins within 201.0 ps of the register mean (limit 59), extracted parasitics
 
-The 611 banned instances are the cells that the later kit update bans, which
-the ECO must replace.
+``make signoff`` ran them again after the sign-off run, into
+``build/own_checks``, with the same five lines. The 611 banned instances are
+the cells that the later kit update bans, which the ECO must replace.
 
 What was not run
 ----------------

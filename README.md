@@ -21,7 +21,7 @@ on M7 in the channel at x 40 to 80 um. `make layout-image` draws it from
 `build/sundress_rre/final.gds`.
 
 **The block is not signed off.** The whole `signoff run` of the routed block
-(`signoff_3`) had not ended at this commit. Every miss it had reported is
+(`signoff_3`) ended in SIGNOFF FAIL with every check reported. Every miss is
 listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -31,7 +31,10 @@ routed figures come from run `signoff_3`, the whole `signoff run` made by
 `make signoff` from an empty build folder at commit `14ad307`, on a block
 routed with one router pass and without the repair after routing
 (`runs/signoff_3.rst`). SRAM timing rests on the kit's typical-only fakeram
-views, derated 10%, so every timing, power and IR figure is an estimate.
+views, derated 10%, so every timing, power and IR figure is an estimate. The
+RTL change for review weakness W2 (commits `dfd6c78` and `55e1912`) came after
+that run and has been through the testbench, coverage, mutants and CI, not
+through the layout flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,8 +47,8 @@ views, derated 10%, so every timing, power and IR figure is an estimate.
 | Detailed routing | no violation | 62,210 router markers after one pass (5,455 after three passes in `route_2`) | `route_4` |
 | DRC | no rule beyond a stock block's | 13 rules, mostly M4 spacing and bends at x 251 um in the corridor, in 168 of 840 windows | `signoff_3` |
 | LVS | clean | 4,795 shorts | `signoff_3` |
-| Static IR drop | 3% per rail (21 mV) | not yet reported | `signoff_3` |
-| Port registers against the mean clock arrival | 5% of the period (59 ps) | not yet reported | `signoff_3` |
+| Static IR drop | 3% per rail (21 mV) | VSS 5.25% (36.8 mV), VDD 3.21% (22.5 mV), beside the south staging macros, 138.9 mW in the workload | `signoff_3` |
+| Port registers against the mean clock arrival | 5% of the period (59 ps) | 184.0 ps in `func` (345 of 5,433 port registers over at SS), and a clock slew of 354.6 ps at TT on 73 pins against 60 ps | `signoff_3` |
 | Macro clock pins against the register mean (own check) | 59 ps | 201.0 ps on extracted parasitics | `signoff_3` |
 | Receive beats | >= 95% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | bench `workload` |
@@ -59,17 +62,19 @@ views, derated 10%, so every timing, power and IR figure is an estimate.
 | Size | about 50,000 instances | 157,697 cells after synthesis, 199,525 instances after the clock tree and its repair | `cts_6` |
 | Die area (frozen outline) | <= 79,751 um2 | 79,751 um2 (345.87 x 230.58 um) | `signoff_3` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff_3` |
-| Coverage (lines, branches) | 90% | passed | `signoff_3` |
+| Coverage (lines, branches) | 90% | 98.9% of lines, 98.0% of branches | `signoff_3` |
 
 In `signoff_3`, `lock`, `size`, `bench`, `design`, `structure`, `coverage`,
-`equiv`, `gatesim`, `mutants`, `crossings`, `placement`, `grid`, `parasitics`
-and `corners` passed, `frozen`, `rebuilt` and `antenna` had nothing to judge
-(no ECO start database, no committed view named, no antenna rules in the kit),
-`lvs`, `drc`, `electrical` and `slack` failed only on pending rows, and `rtl`
-failed only because its two pending rows are no longer needed (they are
-removed). `macros`, `power`, `ir`, `clocks`, `sdc`, `constrained`,
-`exceptions`, `routing`, `goals`, `record` and `levels` had not reported at
-this commit, while the run was in its timing audits.
+`equiv`, `gatesim`, `mutants`, `crossings`, `placement`, `grid`, `parasitics`,
+`corners`, `power`, `macros`, `exceptions`, `constrained`, `sdc` and `goals`
+passed. `frozen`, `rebuilt`, `antenna`, `levels`, `faults` and `record` had
+nothing to judge (no ECO start database, no committed view named, no antenna
+rules in the kit, no hardened sub-block, no planted fault, and the first
+record of figures). `lvs`, `drc`, `electrical` and `slack` failed only on
+pending rows. `routing`, `ir` and `clocks` failed, and their misses are now
+pending rows too. `rtl` failed only because its two pending rows were no
+longer needed, and they are removed. The run took 219 minutes, most of them
+in single-threaded timing audits and the routing check's tiles.
 
 ## State
 
@@ -78,8 +83,8 @@ Closed:
   integration notes (`doc/integration.rst`), and the review table
   (`doc/design_review.rst`), in which every serious finding R1 to R9 names the
   run that covers it.
-- Murphi models of the message protocol and of the ordering pipeline
-  (`make model`, both pass).
+- Murphi models of the message protocol, now with a QP close and reopen, and
+  of the ordering pipeline (`make model`, both pass).
 - The whole RTL at full size, a Python reference model, and the top-level
   testbench of ten runs, which pass on the RTL and on the synthesized and
   final netlists, with mutants and coverage in CI.
@@ -92,14 +97,19 @@ Closed:
   corner with the pin order (`make views`).
 - The flow from an empty build folder to GDS and views by `make signoff`, and
   the whole `signoff run` of the routed block in both modes and at every
-  corner (`signoff_3`), whose reported misses are in `signoff/pending`.
+  corner (`signoff_3`), which reported every check. Its misses are in `signoff/pending`.
 - The own checks (`scripts/own_checks.sh`) on the routed netlist of
   `signoff_3`: scan shift, four-state outputs, SLVT share and utilization
   pass, and the macro clock pins fail (see Open).
+- Review weaknesses W1 and W2 are fixed in the RTL (commits `dfd6c78` and
+  `55e1912`, `runs/rtl_late_completion.rst`): the unit tests of both the
+  ordering engine alone and with `ort_match` pass, and so do the testbench,
+  coverage and mutants.
 - CI (`bash .ci/run`, from a clean clone with an empty HOME) passes at commit
-  `cbefa65`: 5 passed, 1 failed, in 30 minutes. The failure is the listed
-  test of review weakness W2 (see Open). The flow step to placement takes most
-  of that, so CI misses its 20-minute aim.
+  `9ea303f`: 6 passed, 2 failed, in 16 minutes, and the two failures are the
+  listed tests of W4 and W6. At `55e1912` it gave 6 passed, 0 failed, in 27
+  minutes. Both runs shared the machine with layout runs, so the 20-minute
+  aim is met only in the first.
 
 Open (each with its figure in `signoff/pending`):
 - Routing has not converged. `signoff_3` ran on one router pass (`route_4`,
@@ -117,13 +127,22 @@ Open (each with its figure in `signoff/pending`):
   buffers hang on a clock net whose routed wire is far slower than its
   estimate, so the macros are clocked about 200 ps late
   (`runs/routing.rst`).
+- Static IR drop is 5.25% on VSS and 3.21% on VDD against 3%, worst beside
+  the south staging macros. The port registers in the staging skid-slot
+  clock branches are clocked about 180 ps after the mean, with a slow clock
+  edge, because each leaf buffer there drives ten flops over 70 to 80 um
+  (`clocks`). `routing` counts the 42,092 violations that one router pass
+  leaves.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size`).
-- Review weakness W2 (a late response-last event after a QP is closed and
-  reopened) is real: its unit test (`make -C tests/unit/ord_engine reopen`)
-  fails on the frozen RTL and stands in CI as a listed miss. W1 (write-buffer
-  depth follows `NUM_CONTEXTS`) is open too (`doc/design_review.rst`). Two
-  mutant survivors are argued equivalent, not proved (`runs/mutants.rst`).
+- Review weaknesses W4 (a segment that finds no read and has a good CRC does
+  not move an open QP to error) and W6 (`reg_ack` of a close can come before
+  its flush ends) are open. Their unit tests (`make unit-no-read`, `make
+  unit-close-ack`) fail on the RTL and stand in CI as listed misses. W3 and W5
+  are rules for software (`doc/design_review.rst`). Two mutant survivors are argued equivalent, not
+  proved (`runs/mutants.rst`). No top-level testbench run closes and reopens
+  a QP with a late beat.
+- The W1 and W2 RTL change has not been through synthesis and layout.
 - `make signoff` ran from an empty build folder with the router capped at one
   pass and without the repair after routing (`FINAL_FROM=route`). Its default
   path through `route_repair` has not run end to end.
@@ -131,9 +150,11 @@ Open (each with its figure in `signoff/pending`):
   locked limits.
 - The kit update by ECO and the hand-off of a signed-off block are not done.
 
-RTL freeze: the RTL in `rtl/` is frozen as it stands since commit `608eb43`
-(`runs/rtl_freeze.rst`). An RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
+RTL freeze: the RTL in `rtl/` was frozen at commit `608eb43`
+(`runs/rtl_freeze.rst`). The one change since then is the fix of review
+weaknesses W1 and W2 (commits `dfd6c78` and `55e1912`), whose reason is the
+failing unit test of W2. A further RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 ## Tools
 
@@ -150,7 +171,8 @@ where they are installed (`$PDK_ROOT`, `$FLOW_HOME/platforms/asap7`).
 | `bash .ci/run` | the test command: sign-off function checks with mutants and coverage, flow to placement with its checks and early sign-off, four-state run, unit tests, document check |
 | `make bench` | the top-level testbench, all runs |
 | `make unit` | the unit tests |
-| `make -C tests/unit/ord_engine reopen` | the test of review weakness W2 (a late response-last event after a QP close and reopen), which fails on the frozen RTL and is a listed miss in CI |
+| `make unit-no-read`, `make unit-close-ack` | the tests of review weaknesses W4 and W6, which fail on the RTL and are listed misses in CI |
+| `make -C tests/unit/ord_engine reopen` | the test of review weakness W2 (a late response-last event after a QP close and reopen); `make unit` also runs the test of the ordering engine with `ort_match` (`tests/unit/late_completion`) |
 | `make model` | both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place_repair`, `cts`, `global_route`, `route`, `route_repair`, `final` | the flow, one OpenROAD session per stage, databases in `build/sundress_rre/` (`DROUTE_END_ITER=N` caps the router's passes, `FINAL_FROM=route` skips the repair stage) |
 | `make views` | GDS, abstract LEF, Liberty at each corner, netlist, SPEF, SDC and pin order in `build/sundress_rre/views/` |
