@@ -106,10 +106,9 @@ Closed:
   ordering engine alone and with `ort_match` pass, and so do the testbench,
   coverage and mutants.
 - CI (`bash .ci/run`, from a clean clone with an empty HOME) passes at commit
-  `9ea303f`: 6 passed, 2 failed, in 16 minutes, and the two failures are the
-  listed tests of W4 and W6. At `55e1912` it gave 6 passed, 0 failed, in 27
-  minutes. Both runs shared the machine with layout runs, so the 20-minute
-  aim is met only in the first.
+  `31d4f99`: 6 passed, 2 failed, in 16 minutes, and the two failures are the
+  listed tests of W4 and W6. It gave the same at `9ea303f` (16 minutes), and
+  6 passed, 0 failed at `55e1912` (27 minutes, with a layout run beside it).
 
 Open (each with its figure in `signoff/pending`):
 - Routing has not converged. `signoff_3` ran on one router pass (`route_4`,
