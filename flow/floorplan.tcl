@@ -265,6 +265,18 @@ foreach west $macros {
 }
 puts "Floorplan: $edge_gaps narrow gaps blocked"
 
+# The strip between the staging pairs is blocked up to the top of their halos. Logic
+# placed there (skid slots, wire buffers) pulls the pairs' data wires straight across a
+# macro, where only M6 runs east-west, and global routing overflowed over both macros
+# beside the strip.
+set pair_west [find_macro [lindex $south_row 0 3 end 0 0]]
+set pair_east [find_macro [lindex $south_row 1 3 0 0 0]]
+set strip [list [expr {double([[$pair_west getBBox] xMax]) / $dbu + $macro_halo}] $core_bottom \
+  [expr {double([[$pair_east getBBox] xMin]) / $dbu - $macro_halo}] \
+  [expr {double(max([[$pair_west getBBox] yMax], [[$pair_east getBBox] yMax])) / $dbu + $macro_halo}]]
+odb::dbBlockage_create $block {*}[lmap value $strip {expr {round($value * $dbu)}}]
+puts [format "Floorplan: strip between the staging pairs blocked, x %.2f to %.2f, y %.2f to %.2f" {*}[lmap i {0 2 1 3} {lindex $strip $i}]]
+
 # Pins
 source flow/pins.tcl
 

@@ -1,7 +1,9 @@
 # Fences for the staging write data registers, one north of each staging pair
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set stage_region_fill 0.5
+
+# At half full, global routing overflowed inside the fences
+set stage_region_fill 0.35
 
 proc driver_inst {net} {
   if {$net eq "NULL"} {
