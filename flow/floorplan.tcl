@@ -274,7 +274,34 @@ set pair_east [find_macro [lindex $south_row 1 3 0 0 0]]
 set strip [list [expr {double([[$pair_west getBBox] xMax]) / $dbu + $macro_halo}] $core_bottom \
   [expr {double([[$pair_east getBBox] xMin]) / $dbu - $macro_halo}] \
   [expr {double(max([[$pair_west getBBox] yMax], [[$pair_east getBBox] yMax])) / $dbu + $macro_halo}]]
-odb::dbBlockage_create $block {*}[lmap value $strip {expr {round($value * $dbu)}}]
+set strip_box [lmap value $strip {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$strip_box
+
+# Its rows are cut as over a macro, so that it gets no taps
+lassign $strip_box strip_x0 strip_y0 strip_x1 strip_y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $strip_y0 || [$box yMin] >= $strip_y1 || [$box xMax] <= $strip_x0 || [$box xMin] >= $strip_x1} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set pitch [$row getSpacing]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($strip_x0 - $row_x0) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orientation HORIZONTAL $west_sites $pitch
+  }
+  set east_x [expr {$row_x0 + (($strip_x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {($row_x1 - $east_x) / $pitch}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $pitch
+  }
+}
 puts [format "Floorplan: strip between the staging pairs blocked, x %.2f to %.2f, y %.2f to %.2f" {*}[lmap i {0 2 1 3} {lindex $strip $i}]]
 
 # Pins
