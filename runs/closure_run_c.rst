@@ -253,19 +253,27 @@ pin of ``csr_qp_rdata[41]``):
    :header-rows: 1
 
    * - run
-     - hold cells, first pass
+     - insertions, first pass
      - scan-in pass
-     - hold cells in all
+     - insertions in all
+     - hold cells in the database
    * - ``cts_13`` (HB1xp67 to HB4xp67 allowed)
      - 4,073
      - 846 (841 endpoints)
      - 4,919
+     - 13,116 ``HB4xp67_ASAP7_75t_R`` (1,339 um2)
    * - ``cts_14`` (buffers only)
      - 16,957
      - 6,169 (2,769 endpoints)
      - 23,126
+     - 23,126 ``BUFx2_ASAP7_75t_R`` (1,686 um2)
 
-The delay cells cut the hold cells to a fifth. ``cts_14`` gives almost
+The repair's own line (``Inserted 4073 hold buffers``) counts insertions.
+With the delay cells an insertion can leave more than one cell, and a count of
+the ``hold*`` instances in the database of ``cts_13`` finds 13,116 delay cells,
+all ``HB4xp67``. The delay cells therefore cut the hold cells by 43% in number
+and by 21% in area, not to a fifth as the insertion counts suggested.
+``cts_14`` gives almost
 exactly the count of ``cts_11`` (23,129), so the growth there came from the
 buffers, not from the split. ``cts_13`` took 110 minutes and 4.0 GB and ended
 at WNS -44.5 ps (``u_stage_buf.u_align.spare_data[296]``), TNS -11.6 ns and

@@ -75,5 +75,5 @@ cts_11,RTL 5b0e444 flow uncommitted (as split_2),tree of split_2 (23129 hold buf
 drt_probe2,RTL 239a1ac flow 22cb4c9,detailed router at four threads on grt_5's global route (stopped at 30% of the first pass),,29693,345.87 x 230.58,45.9,,,,,17042,,34,closure_run_c.rst
 rtl_13,RTL 5b0e444 flow 49fb8fa,placement repair from an empty build folder with the clock gates split (768) and four setup calls,161016,30721,345.87 x 230.58,46.5,-2.9,-45,9.3,,,,104,closure_run_c.rst
 cts_12,RTL 5b0e444 flow 49fb8fa,tree stage of rtl_13 with repeated setup calls (call 1 to -32.5 ps in 54 minutes; call 2 not ended after two hours),,30721,345.87 x 230.58,46.5,-32.5,-11200,,,,,180,closure_run_c.rst
-cts_13,RTL 5b0e444 flow bbf494c (tree stage by hand),tree of rtl_13 with one setup call and the HB delay cells for hold (4919 hold cells),,30721,345.87 x 230.58,46.5,-44.5,-11595,4.3,,,,110,closure_run_c.rst
+cts_13,RTL 5b0e444 flow bbf494c (tree stage by hand),tree of rtl_13 with one setup call and the HB delay cells for hold (13116 delay cells from 4919 insertions),,30721,345.87 x 230.58,46.5,-44.5,-11595,4.3,,,,110,closure_run_c.rst
 cts_14,RTL 5b0e444 flow bbf494c without the delay cells (trial),tree of rtl_13 with one setup call and buffers only for hold (23126 hold buffers),,30721,345.87 x 230.58,46.5,-32.7,-12110,4.4,,,,119,closure_run_c.rst

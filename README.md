@@ -56,7 +56,7 @@ figure is an estimate.
 | Power grid check (`grid`) | connected, no unreached pin | passed | passed on the new grid; `power` and `ir` need routed nets and could not run on a global route | `ir_a` |
 | Port registers against the mean clock arrival | 59 ps | 184.0 ps, and 354.6 ps of clock slew at TT | not measured after routing | |
 | Macro clock pins against the register mean (own check) | 59 ps | 201.0 ps, extracted | +167 ps at worst with the leaf feed (`grt_5`); with the feed one level up, nine of eleven within 20 ps and two at +115 and +118 ps on the trial placement (`grt_7`), both at global route; -11 to +20 ps at SS and FF on the placement estimate of the tree stage, with the two long feeds tapped one level higher (`rtl_13`) | `grt_5`, `grt_7`, `rtl_13` |
-| Hold buffers | as few as the clock allows | 28,053 in the tree stage, 16,581 more after routing (`rr_1`) | 14,756 in the tree stage (`cts_7`); 23,129 with the clock gates split and buffers only (`cts_11`); 4,919 with the HB delay cells allowed, against 23,126 without on the same placement (`cts_13`, `cts_14`) | `cts_11`, `cts_13`, `cts_14` |
+| Hold buffers | as few as the clock allows | 28,053 in the tree stage, 16,581 more after routing (`rr_1`) | 14,756 in the tree stage (`cts_7`); 23,129 with the clock gates split and buffers only (`cts_11`); 13,116 delay cells with the HB cells allowed, against 23,126 buffers without on the same placement (`cts_13`, `cts_14`) | `cts_11`, `cts_13`, `cts_14` |
 | Receive beats | >= 95% | 96.9% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | 98.0% | bench `workload` |
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | 10 | bench `workload`, `requests` |
