@@ -29,6 +29,29 @@ proc fanout {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
+# A flop's D mux: the gates back from D that feed only the next gate, up to a flop or macro
+proc add_fanin_cone {cells_name flop} {
+  upvar $cells_name cells
+  set cone [list [driver_inst [[$flop findITerm D] getNet]]]
+  while {[llength $cone]} {
+    set cone [lassign $cone gate]
+    if {$gate eq "NULL" || [is_flop $gate] || [[$gate getMaster] isBlock] || [dict exists $cells [$gate getName]]} {
+      continue
+    }
+    dict set cells [$gate getName] $gate
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set net [$input getNet]
+      set source [driver_inst $net]
+      if {$source ne "NULL" && [fanout $net] == 1} {
+        lappend cone $source
+      }
+    }
+  }
+}
+
 # The data register of a pair is every flop that drives its wd_in pins, with the inverter
 # of the QN-only scan flop between, and the flop's D mux (the gates that feed only that
 # flop). The select flops and the clock gate stay out. Their D and enable come late from the
@@ -55,27 +78,7 @@ proc stage_bank_cells {macros} {
       }
       dict set cells [$flop getName] $flop
 
-      set cone [list [driver_inst [[$flop findITerm D] getNet]]]
-      while {[llength $cone]} {
-        set cone [lassign $cone gate]
-        if {$gate eq "NULL" || [is_flop $gate] || [dict exists $cells [$gate getName]]} {
-          continue
-        }
-        dict set cells [$gate getName] $gate
-        foreach input [$gate getITerms] {
-          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-            continue
-          }
-          set net [$input getNet]
-          set source [driver_inst $net]
-          if {$source eq "NULL"} {
-            continue
-          }
-          if {[fanout $net] == 1} {
-            lappend cone $source
-          }
-        }
-      }
+      add_fanin_cone cells $flop
     }
   }
   return [dict values $cells]
@@ -116,6 +119,69 @@ foreach group $south_row {
   puts [format "Fence: %s %d cells, %.0f um2 in x %.2f to %.2f, y %.2f to %.2f (%.0f%% full)" \
     $name [llength $cells] $area $x0 $x1 $y0 $y1 [expr {100 * $area / (($x1 - $x0) * $height)}]]
 }
+
+# The read data register takes both pairs' read data through its bank select. Its fence
+# lies north of the even pair's, so that read data leaves each pin column northwards and
+# runs west in the corridor. Placed freely, the register went to the south-west, and its
+# read data ran across the staging macros, where only M6 runs east-west.
+set read_cells [dict create]
+foreach group $south_row {
+  lassign $group name column share columns
+  if {![string match stage_* $name]} {
+    continue
+  }
+  foreach stack $columns {
+    set macro [$block findInst [lindex $stack 0 0]]
+    foreach pin [$macro getITerms] {
+      if {![string match rd_out* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$pin getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set gate [$load getInst]
+        while {![is_flop $gate]} {
+          set out [lsearch -inline -all [lmap term [$gate getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ?*]
+          set net [[lindex $out 0] getNet]
+          if {[llength $out] != 1 || $net eq "NULL" || [fanout $net] != 1} {
+            error "[[$pin getMTerm] getName] of [$macro getName] does not reach a flop through single loads"
+          }
+          foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+              set gate [$term getInst]
+            }
+          }
+        }
+        if {![dict exists $read_cells [$gate getName]]} {
+          dict set read_cells [$gate getName] $gate
+          add_fanin_cone read_cells $gate
+        }
+      }
+    }
+  }
+}
+set read_cells [dict values $read_cells]
+set read_flops [llength [lsearch -all -inline -glob [lmap cell $read_cells {[$cell getMaster] getName}] SDFH*]]
+if {$read_flops != 512} {
+  error "staging read data register: $read_flops flops found, 512 expected"
+}
+set area 0.0
+foreach cell $read_cells {
+  set master [$cell getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+lassign [lindex $stage_fences 0 1] x0 y0 x1 y1
+set x0 [expr {double($x0) / $dbu}]
+set x1 [expr {double($x1) / $dbu}]
+set y0 [expr {double($y1) / $dbu}]
+set height [expr {ceil($area / $stage_region_fill / ($x1 - $x0) / 0.54) * 0.54}]
+set y1 [expr {$y0 + $height}]
+set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+set blockage [odb::dbBlockage_create $block {*}$box]
+lappend stage_fences [list stage_read $box $read_cells $blockage]
+puts [format "Fence: stage_read %d cells, %.0f um2 in x %.2f to %.2f, y %.2f to %.2f (%.0f%% full)" \
+  [llength $read_cells] $area $x0 $x1 $y0 $y1 [expr {100 * $area / (($x1 - $x0) * $height)}]]
 
 # After global placement each fence becomes an exclusive region. Its cells keep their
 # relative order and are scaled from where they were placed into the fence, and the
