@@ -77,3 +77,7 @@ rtl_13,RTL 5b0e444 flow 49fb8fa,placement repair from an empty build folder with
 cts_12,RTL 5b0e444 flow 49fb8fa,tree stage of rtl_13 with repeated setup calls (call 1 to -32.5 ps in 54 minutes; call 2 not ended after two hours),,30721,345.87 x 230.58,46.5,-32.5,-11200,,,,,180,closure_run_c.rst
 cts_13,RTL 5b0e444 flow bbf494c (tree stage by hand),tree of rtl_13 with one setup call and the HB delay cells for hold (13116 delay cells from 4919 insertions),,30721,345.87 x 230.58,46.5,-44.5,-11595,4.3,,,,110,closure_run_c.rst
 cts_14,RTL 5b0e444 flow bbf494c without the delay cells (trial),tree of rtl_13 with one setup call and buffers only for hold (23126 hold buffers),,30721,345.87 x 230.58,46.5,-32.7,-12110,4.4,,,,119,closure_run_c.rst
+grt_8,RTL 5b0e444 flow bbf494c,global route of cts_13 with a congestion report after each extra iteration (stopped; overflow after the first),,30721,345.87 x 230.58,46.5,,,,32565,,,10,closure_run_d.rst
+grt_gpl_1,RTL 5b0e444 flow bbf494c,global route of rtl_13's global placement with three extra iterations (judging placement),,30721,345.87 x 230.58,46.5,,,,41193,,,4,closure_run_d.rst
+grt_gpl_2,RTL 5b0e444 flow 5b26e64,as grt_gpl_1 with the strip between the staging pairs blocked and the write fences 35% full,,30721,345.87 x 230.58,46.5,,,,29068,,,4,closure_run_d.rst
+grt_gpl_3,RTL 5b0e444 flow 57f0796,as grt_gpl_2 with the staging read data register fenced,,30721,345.87 x 230.58,46.5,,,,4710,,,4,closure_run_d.rst

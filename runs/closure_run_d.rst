@@ -1,0 +1,109 @@
+Global route overflow over the staging row
+==========================================
+
+The tree database ``cts_13`` (``runs/closure_run_c.rst``) was the first of the
+current RTL to reach global routing, and the router was still removing
+overflow after 22 extra iterations. ``grt_5``, on the RTL before the staging
+write path change, had none with the same script. All runs here used four
+threads.
+
+Where the overflow lies
+-----------------------
+
+The global route of ``cts_13`` was run again with two extra iterations and a
+congestion report after each (``grt_8``). After the first extra iteration
+10,805 gcells overflowed, by 32,565 in all, and 94% of it was horizontal. More
+than half sat in gcells of capacity 6, which are the gcells over a macro, where
+M1 to M4 are blocked and only M6 runs east-west. Counted in 10 um squares
+(overflow per square, staging row only)::
+
+          x 140   150   160   170   ...   210   220   230   240   250
+   y 40     222   283   293   168         145   402   800   681   168
+   y 20     599   485   469   130          75   543   583   818   180
+   y  0     487   493   614   146         169   787   728   679    93
+
+The squares are over ``u_stage_even_high`` (x 140 to 173) and
+``u_stage_odd_low`` (x 219 to 252), the two macros beside the 45 um strip
+between the staging pairs. The nets in those gcells are mostly macro output
+nets (498 over ``u_stage_odd_low``) and repair buffer nets. The strip held
+864 skid-slot flops (``u_stage_buf.g_skid_slot``), 1,556 wire buffers and 583
+slew buffers. The output buffers of ``u_stage_even_high`` and
+``u_stage_odd_high`` sit in their pin columns, and most of their loads were
+wire buffers in the strip at y 0 to 20 um, so each read data net ran straight
+across a macro on M6. The placer put the skid slots there because the strip
+lies between the two write-data fences, and repair then buffered the long nets
+along their straight lines, which also cross the macros.
+
+A second hot spot is the mouth of the even pair's pin column (x 120 to 130,
+y 50 to 70), inside the write-data fence, at 50% fill.
+
+The same pattern shows on the global placement alone. The global route of
+``rtl_13``'s ``global_place.odb`` with three extra iterations (``grt_gpl_1``,
+4 minutes) left 41,193 overflows, 24,000 of them in capacity-6 gcells over the
+same two macros::
+
+   M2             1710999        822784           48.09%            16 /  1 / 6617
+   M4             1777821        733701           41.27%            10 /  0 / 16644
+   M6             1383333        521412           37.69%            11 /  1 / 13664
+   Total         10444466       3635202           34.81%            40 / 34 / 41193
+
+so a change to the floorplan or placement can be judged there in minutes
+rather than after the three-hour tree stage.
+
+Strip blocked
+-------------
+
+The first fix blocks the strip between the staging pairs from the core edge to
+the top of the macros' halos (x 178.38 to 213.75 um, y 2.16 to 53.96 um) and
+cuts its rows, so that it gets no taps (``flow/floorplan.tcl``). The
+write-data fences are filled to 35% rather than 50%, which makes them 23.2 um
+tall in place of 16.2 um (``flow/stage_regions.tcl``). A first version left
+the rows and their taps under the blockage, and the detailed placement check
+failed on them (``DPL-0033``).
+
+The same three-iteration route of the new global placement (``grt_gpl_2``)
+left 29,068 overflows, and the hot spot moved west, over
+``u_stage_even_low`` (x 87 to 120 um), with up to 2,302 in a 10 um square. The
+nets there were the read data of all four macros (``rdata`` of
+``u_stage_even_low`` 222, ``u_stage_odd_low`` 199, ``u_stage_even_high`` 151,
+``u_stage_odd_high`` 148). Their only load is the staging read data register
+(``rd_data``), which selects between the pairs and feeds ``tx_egress``, and
+the placer had put it in the south-west beside ``tx_egress``. Every read data
+bit then ran west along the staging row, across the macros.
+
+Read data register fenced
+-------------------------
+
+The register and its bank select mux (1,536 cells, 276 um2, found from the
+macros' ``rd_out`` pins) now have a fence of their own north of the even
+pair's write fence, x 110.14 to 150.13 um, y 77.22 to 97.20 um, also at 35%.
+The read data of both pairs leaves the pin columns northwards and runs in the
+corridor, where every horizontal layer is free. The route of that placement
+(``grt_gpl_3``) left 4,710 overflows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - overflow after 3 extra iterations
+     - of it in capacity-6 gcells (over macros)
+   * - ``grt_gpl_1``
+     - ``rtl_13`` (strip open, fences 50% full)
+     - 41,193
+     - 23,994
+   * - ``grt_gpl_2``
+     - strip blocked, fences 35% full
+     - 29,068
+     - 24,300
+   * - ``grt_gpl_3``
+     - strip blocked, read data register fenced
+     - 4,710
+     - 1,282
+
+What is left lies at the mouth of the even pair's pin column inside its write
+fence (x 110 to 130 um, y 60 to 80 um, up to 833 in a 10 um square), where the
+read data of all four macros turns north into the read fence across the write
+data wires, and over ``u_stage_odd_low`` (up to 235), where the odd pair's
+read data still starts west along the row. The flow was then run from global
+placement with these changes (``rtl_14``).
