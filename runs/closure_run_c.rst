@@ -281,7 +281,25 @@ hold +4.25 ps at the end of the stage, on placement estimates. These are the
 figures of the tree stage as committed in ``bbf494c``, run by hand on the
 placement of ``rtl_13``. ``cts_14`` took 119 minutes and 4.1 GB and ended at
 WNS -32.7 ps, TNS -12.1 ns and hold +4.38 ps, so the delay cells cost 11.8 ps
-of worst setup slack here, which has not been traced to its paths.
+of worst setup slack here. The cost sits on two input paths. In ``cts_13`` the
+worst two paths run from ``hc_tdata[296]`` and ``hc_tdata[359]`` into
+``u_stage_buf.u_align.spare_data``, whose clock arrives 79 and 82 ps before the
+mean that the input budget counts from, and hold repair put three
+``HB4xp67`` on each input (382 and 391 ps at SS)::
+
+   650.0 1281.4 v input external delay
+     3.5 1284.9 v hc_tdata[296] (in)
+   121.6 1406.6 v hold25769/Y (HB4xp67_ASAP7_75t_R)
+   140.4 1547.0 v hold23923/Y (HB4xp67_ASAP7_75t_R)
+    43.4 1590.4 v input219/Y (BUFx2_ASAP7_75t_L)
+   129.3 1719.7 v hold23924/Y (HB4xp67_ASAP7_75t_R)
+         -44.5   slack (VIOLATED)
+
+Each delay cell adds about 130 ps at SS, so the repair overshoots where a
+buffer chain stops closer to the hold need. The next eight paths
+(``u_ord_engine.r_kind[2]`` into ``wb_data``) are within 0.4 ps in both runs.
+The cause is the early clock of the port register, which is the port skew miss
+of ``signoff_3`` again.
 
 Global route of ``flow/global_route.tcl`` was started by hand on the database
 of ``cts_13``. Its first routing was still removing overflow after 22 extra
