@@ -283,8 +283,10 @@ placement of ``rtl_13``. ``cts_14`` took 119 minutes and 4.1 GB and ended at
 WNS -32.7 ps, TNS -12.1 ns and hold +4.38 ps, so the delay cells cost 11.8 ps
 of worst setup slack here. The cost sits on two input paths. In ``cts_13`` the
 worst two paths run from ``hc_tdata[296]`` and ``hc_tdata[359]`` into
-``u_stage_buf.u_align.spare_data``, whose clock arrives 79 and 82 ps before the
-mean that the input budget counts from, and hold repair put three
+``u_stage_buf.u_align.spare_data``. The input budget counts from the
+reference register's late arrival (631.4 ps at SS) and the capture register is
+taken at its early arrival (552.0 ps), the 5% OCV between them, although both
+registers sit within 5 ps of the mean on the estimate. Hold repair put three
 ``HB4xp67`` on each input (382 and 391 ps at SS)::
 
    650.0 1281.4 v input external delay
@@ -298,8 +300,8 @@ mean that the input budget counts from, and hold repair put three
 Each delay cell adds about 130 ps at SS, so the repair overshoots where a
 buffer chain stops closer to the hold need. The next eight paths
 (``u_ord_engine.r_kind[2]`` into ``wb_data``) are within 0.4 ps in both runs.
-The cause is the early clock of the port register, which is the port skew miss
-of ``signoff_3`` again.
+The minimum input delay is 0, so at FF these inputs need some hold delay, and
+the coarse step of the delay cell turns it into a setup miss at SS.
 
 Global route of ``flow/global_route.tcl`` was started by hand on the database
 of ``cts_13``. Its first routing was still removing overflow after 22 extra
