@@ -120,9 +120,14 @@ Closed:
   were made on the routed test database of `signoff_3`, not on a signed-off
   block.
 - CI (`bash .ci/run`, from a clean clone with an empty HOME) at commit
-  `e64b5dc`: 10 passed, 0 failed, in about 40 minutes with two layout runs
-  beside it. At `49fb8fa` it gave the same in 37 minutes, and at `0ef0fd1`
-  in 20 minutes 24 seconds with one run beside it.
+  `57f0796`: 10 passed, 0 failed, in about 40 minutes with a layout run
+  beside it. At `e64b5dc` and `49fb8fa` it gave the same. At `5b26e64` it
+  failed twice: the flow check on taps left under the new strip blockage
+  (fixed in the next commit), and sign-off's `mutants` check, which stopped
+  with `File 'mutated.json' not found` from its own Yosys step after running
+  every mutant. The same `mutants` check passed when run alone on the same
+  commit and in the CI run of `57f0796`, so it is listed here as an
+  intermittent fault of the check, seen once.
 
 Open (each with its figure in `signoff/pending`):
 - No whole `signoff run` has been made since `signoff_3`, so every routed
