@@ -786,29 +786,32 @@ macro lies east of that channel.
      - Place (um)
      - Orientation
    * - QP banks, 4 x 256x64 (16.7 x 42.0)
-     - x 83 to 136, y 96 to 180, two stacked on each side of a 20 um column
+     - x 84.2 to 137.7, y 144.4 to 228.4, two stacked on each side of a 20 um column
      - West pair ``MY`` (pins east), east pair ``R0`` (pins west)
    * - Inbound read queue, 2 x 256x128 (16.7 x 84.0)
-     - x 146 to 194, y 96 to 180, either side of a 15 um column
+     - x 171.6 to 220.0, y 144.4 to 228.4, either side of a 15 um column
      - Pins facing the column
    * - ORT, 256x128
-     - x 204 to 221, y 96 to 180
+     - x 252.2 to 269.0, y 144.4 to 228.4
      - ``MY``, pins east, facing ``ort_match``
    * - Staging pair A, 2 x 64x256 (33.3 x 46.8)
-     - x 85 to 172, y 0 to 47, either side of a 20 um column
+     - x 86.9 to 173.4, y 2.2 to 49.0, either side of a 20 um column
      - Pins facing the column
    * - Staging pair B, 2 x 64x256
-     - x 180 to 267, y 0 to 47, either side of a 20 um column
+     - x 218.8 to 305.2, y 2.2 to 49.0, either side of a 20 um column
      - Pins facing the column
 
-The north row uses 138 um and the south row 182 um of the 190 um east of the
-channel, so both fit with their halos. Every macro has its pins on one face
+These are the places that ``flow/floorplan.tcl`` gives in the frozen outline,
+each group at its share of the core width east of the channel.
+
+The north row spans 185 um and the south row 218 um, with the strip between
+the pairs, of the 264 um east of the channel, so both fit with their halos. Every macro has its pins on one face
 (M4), and that face always looks at logic, never at the die edge. Each macro
 has a 5 um halo on every face. Between two facing pin faces that leaves 10 um
 of a 20 um column (5 um of the queue pair's 15 um column) for the pin
 registers and the hold buffers the macro inputs need. A
 gap under 14 um between a macro and the core edge gets no tap cells, so it is
-blocked for placement, as is the 3.5 um east of staging pair B.
+blocked for placement.
 
 A staging bank's 512-bit write data register does not fit that column with its
 mux. The register, its mux (two cells a bit) and the inverters to the pins
@@ -824,11 +827,25 @@ placement blockage. The fenced cells are then scaled into the fence, keeping
 their relative order, and the legalizer places them there. The fence spans the
 20 um column and one 10 um pin-face halo over each macro, 40 um in all, starts
 at the macros' north halo (y 54.0 um) and is made tall enough to hold its
-cells at 50% (16.2 um, to y 70.2 um). A data flop is then 35 to 51 um from its
-pin (median) and at most 68 um, with only its inverter between. Repair and
+cells at 35% (23.2 um, to y 77.2 um). At 50% the global route overflowed
+inside it. A data flop is then within about 70 um of its pin, with only its
+inverter between. Repair and
 clock buffers join no fence, so the select trees, the gated clock tree and any
 hold buffers on ``wd_in`` are placed around it. The floorplan check fails when
 a data flop of a pair lies outside that pair's fence.
+
+The staging read data register (``rd_data``, 512 flops with the bank select
+mux, 1,536 cells and 276 um2) has a fence of its own directly north of pair A's
+write fence (x 110 to 150 um, y 77.2 to 97.2 um, 35% full), found by tracing
+the macros' ``rd_out`` pins forward to their flops. Left free, the placer put
+it in the south-west beside ``tx_egress``, and the read data of all four
+macros then ran west along the staging row, over the macros, where M1 to M4
+are blocked and only M6 runs east-west. In the fence, each pair's read data
+leaves its pin column northwards and runs in the corridor.
+
+For the same reason the strip between the two staging pairs (x 178 to 214 um,
+up to the macros' north halo at y 54 um) is blocked and has no rows. Logic
+placed there pulled the pairs' wires straight across the neighbouring macros.
 
 The west strip (x 0 to 40) holds ``rx_ingress`` and ``tx_egress`` with both
 CRC trees beside their pins. The channel holds the pass-through registers,
