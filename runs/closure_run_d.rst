@@ -107,3 +107,44 @@ read data of all four macros turns north into the read fence across the write
 data wires, and over ``u_stage_odd_low`` (up to 235), where the odd pair's
 read data still starts west along the row. The flow was then run from global
 placement with these changes (``rtl_14``).
+
+Run of the flow with both fixes
+-------------------------------
+
+``rtl_14`` is ``make global_route`` at ``57f0796`` from the synthesized
+netlist of ``rtl_13`` (same RTL and synthesis script, so synthesis was not
+redone), at four threads. Placement before repair gained back what the staging
+change had cost: WNS -72.8 ps and TNS -77.5 ns, against -204.8 ps in
+``rtl_13`` and -69.1 ps in ``rtl_11`` before the change. The read data
+register near its loads had left the long read data nets to the repair, and
+the placer had pulled the skid slots across the staging row. Placement repair
+buffered 1,316 macro outputs (1,249 in ``rtl_13``), split the 39 clock gates
+into 768 and took four setup calls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement repair
+     - ``rtl_13``
+     - ``rtl_14``
+   * - setup call 1
+     - -93.2 ps, TNS -144.8 ns
+     - -55.4 ps, TNS -37.8 ns
+   * - setup call 2
+     - -64.2 ps, TNS -49.6 ns
+     - -22.9 ps, TNS -5.3 ns
+   * - setup call 3
+     - -25.0 ps, TNS -7.0 ns
+     - -13.7 ps, TNS -0.0 ns
+   * - setup call 4
+     - 0, 0
+     - +0.4 ps, 0
+   * - after legalization
+     - -2.9 ps, TNS -45 ps, hold +9.3 ps
+     - -0.8 ps, TNS -4.7 ps, hold +10.2 ps
+   * - wall time, peak memory
+     - 63.4 min, 1.6 GB
+     - 53.7 min, 1.7 GB
+
+Global placement took 24.0 minutes (1.5 GB), the power grid 4.7 minutes and
+detailed placement 2.0 minutes.
