@@ -115,9 +115,9 @@ Run of the flow with both fixes
 netlist of ``rtl_13`` (same RTL and synthesis script, so synthesis was not
 redone), at four threads. Placement before repair gained back what the staging
 change had cost: WNS -72.8 ps and TNS -77.5 ns, against -204.8 ps in
-``rtl_13`` and -69.1 ps in ``rtl_11`` before the change. The read data
-register near its loads had left the long read data nets to the repair, and
-the placer had pulled the skid slots across the staging row. Placement repair
+``rtl_13`` and -69.1 ps in ``rtl_11`` before the change. The three placement changes (strip, fence
+fill, read fence) were made together, so which of them recovered it was not
+separated. Placement repair
 buffered 1,316 macro outputs (1,249 in ``rtl_13``), split the 39 clock gates
 into 768 and took four setup calls:
 
