@@ -32,23 +32,24 @@ routed figures still come from run `signoff_3`, the last whole `signoff run`,
 made by `make signoff` from an empty build folder at commit `14ad307` on a
 block routed with one router pass and without the repair after routing
 (`runs/signoff_3.rst`). Since then the RTL (review weaknesses W1, W2, W4 and
-W6, and the staging write path), the power grid, the clock tree and the
-placement repair have changed. The current flow (commit `49fb8fa`: clock gates
-split by region, setup repair in repeated calls, the HB delay cells for hold
-repair) was run from an empty build folder as `rtl_13`
-(`runs/closure_run_c.rst`), which had reached the clock tree stage at this
-landing. The earlier runs of this round are in `runs/closure_run_a.rst`,
-`runs/closure_run_b.rst` and `runs/clock_feed.rst`. SRAM timing rests on the
+W6, and the staging write path), the power grid, the clock tree, the
+placement repair and the staging row's floorplan have changed. The current
+flow (commit `57f0796`: clock gates split by region, setup repair in repeated
+calls, the HB delay cells for hold repair, the strip between the staging pairs
+blocked and the staging read data register fenced) was run from the
+synthesized netlist as `rtl_14` (`runs/closure_run_d.rst`). The earlier runs
+of this round are in `runs/closure_run_a.rst`, `runs/closure_run_b.rst`,
+`runs/closure_run_c.rst` and `runs/clock_feed.rst`. SRAM timing rests on the
 kit's typical-only fakeram views, derated 10%, so every timing, power and IR
 figure is an estimate.
 
 | Target | Limit | Last whole sign-off (`signoff_3`) | Since then | Run |
 |---|---|---|---|---|
-| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints (TT: -92.3 ps) | -283.9 ps at global route before the staging change (estimate); with the change and the gate split, -2.9 ps after placement repair and -44.5 ps at the end of the tree stage with one setup call (estimate) | `grt_5`, `rtl_13`, `cts_13` |
+| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints (TT: -92.3 ps) | -283.9 ps at global route before the staging change (estimate); with the change and the gate split, -44.5 ps at the end of the tree stage with one setup call (estimate); with the staging row's placement fixed, -0.8 ps after placement repair (estimate) | `grt_5`, `cts_13`, `rtl_14` |
 | Hold at SS, TT and FF | slack >= 0 | -73.5, -103.0 and -135.9 ps | -190.9 ps at FF at global route (estimate), behind a gated branch whose trunk wire runs round the staging macros | `grt_5` |
 | Output budget in `func` | slack >= 0 | -95.7 ps into `scan_out[11]` | not measured | |
 | Slew and capacitance | Liberty and SDC limits | 6,488 slew pins at SS, 4 capacitance pins (53.6 fF) | not measured after routing; macro outputs with more than 30 um of wire are now buffered at placement (1,249) | `rtl_12` |
-| Routing overflow | none before detailed routing | 0 | 0 | `grt_5` |
+| Routing overflow | none before detailed routing | 0 | 0 before the staging change; with it, 32,565 after one extra iteration over the staging row (`grt_8`), and on the global placement 41,193 cut to 4,710 after three by the placement fixes (`grt_gpl_1`, `grt_gpl_3`) | `grt_5`, `grt_8`, `grt_gpl_3` |
 | Detailed routing | no violation | 62,210 router markers after one pass | not run | |
 | DRC | no rule beyond a stock block's | 13 rules | not run | |
 | LVS | clean | 4,795 shorts | not run | |
@@ -131,11 +132,13 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - No whole `signoff run` has been made since `signoff_3`, so every routed
-  figure in `signoff/pending` is still that run's. The new design has been
-  through the flow to global route only, and the run of the current flow
-  (`rtl_13`) reached the end of the tree stage by hand (`cts_13`). Its
-  global route was still removing overflow after 22 extra iterations when
-  the session ended, so it gave no figures. Detailed routing, the
+  figure in `signoff/pending` is still that run's. The global route of the
+  tree database of `rtl_13` (`cts_13`) overflowed over the staging row: logic
+  in the strip between the pairs and the read data register in the
+  south-west drew the staging read and write data across the macros, where
+  only M6 runs east-west (`runs/closure_run_d.rst`). The strip is now blocked
+  and the register fenced, and the run of that flow (`rtl_14`) was on its way
+  to global route at this landing. Detailed routing, the
   repair after routing (`flow/route_repair.tcl`, never run end to end), DRC,
   LVS, the routed IR drop and the own checks on a routed database wait for
   a run whose timing is close at global route. The machine's build folders
@@ -161,9 +164,9 @@ Open (each with its figure in `signoff/pending`):
   the rest is left to the repair after routing, which has never run end to
   end. With the route at about five hours, the whole `make signoff` is still
   far over the seven hours aimed at. The staging change made the placement
-  worse (-204.8 ps before repair against -69.1 ps in `rtl_11`) in units it
-  doesn't touch, and the cause has not been separated (utilization 46.5%
-  against 45.9%, the staging fences).
+  worse (-204.8 ps before repair against -69.1 ps in `rtl_11`). With the
+  staging row's placement fixed it is -72.8 ps again (`rtl_14`), but which of
+  the three changes did it has not been separated.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size`).
 - Review weaknesses W3 and W5 are rules for software
