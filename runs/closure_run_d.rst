@@ -148,3 +148,30 @@ into 768 and took four setup calls:
 
 Global placement took 24.0 minutes (1.5 GB), the power grid 4.7 minutes and
 detailed placement 2.0 minutes.
+
+The tree stage of ``rtl_14`` started at 01:44 and was still in its setup call
+when these records were landed, so it has no end figures and its global route
+has not run. What it had printed by then:
+
+* Branch trim: 769 branch roots, means from 503 to 627 ps at SS, trimmed in two
+  rounds (2,067 and 157 buffers) to 607 to 625 ps.
+* Macro clock pins against the register mean on the placement estimate: -33 ps
+  (the outstanding-read table) to +20 ps (QP bank 0) at SS, and -26 to +13 ps
+  at FF, with no trim buffer needed. The outstanding-read table is 33 ps early
+  at SS, where ``rtl_13`` had it at +7 ps.
+* Setup call: it started from WNS -172.9 ps, 2,702 failing endpoints (worst
+  the enable of a ``u_tx_egress.u_skid_gate`` copy), against -129.8 ps and
+  3,398 endpoints in ``cts_13``, and had run for more than 70 minutes at four
+  threads, against 54 minutes for the whole call in ``cts_13``.
+
+Not yet checked on this placement: the global route, so whether the fixes
+remove the overflow of the full database is open, and the hold cells after
+the tree.
+
+A full global route (50 extra iterations) of the global placement with the
+read fence (``grt_gpl_4``) stopped in its third extra iteration with
+``vector::_M_range_check: __n (which is 0) >= this->size() (which is 0)``
+after 2.6 minutes. That database still has the unbuffered clock net of 12,273
+pins, which the three-iteration routes also carried without a fault. The cause
+was not looked into, and the stage's own global route runs on the tree
+database.
