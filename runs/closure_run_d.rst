@@ -161,12 +161,21 @@ has not run. What it had printed by then:
   at SS, where ``rtl_13`` had it at +7 ps.
 * Setup call: it started from WNS -172.9 ps, 2,702 failing endpoints (worst
   the enable of a ``u_tx_egress.u_skid_gate`` copy), against -129.8 ps and
-  3,398 endpoints in ``cts_13``, and had run for more than 70 minutes at four
-  threads, against 54 minutes for the whole call in ``cts_13``.
+  3,398 endpoints in ``cts_13``, and ended at -23.1 ps with 545 endpoints
+  (worst ``pl_desc_valid``) after about 100 minutes at four threads.
 
-Not yet checked on this placement: the global route, so whether the fixes
-remove the overflow of the full database is open, and the hold cells after
-the tree.
+The stage (``cts_15``) ended after 169.9 minutes in 4.2 GB::
+
+   wns max -25.53
+   tns max -3210.37
+   worst slack min 3.60
+
+Hold repair met 12,447 failing endpoints and made 2,361 and 866 insertions,
+which left 12,718 hold cells in the database (13,116 in ``cts_13``). 4,347
+trunk nets carry the trunk rule. Against ``cts_13`` the stage ends 19 ps
+better in WNS and 8.4 ns better in TNS, but its setup call took about twice
+as long. The global route of this database was running when this was
+written.
 
 A full global route (50 extra iterations) of the global placement with the
 read fence (``grt_gpl_4``) stopped in its third extra iteration with

@@ -83,3 +83,4 @@ grt_gpl_2,RTL 5b0e444 flow 5b26e64,as grt_gpl_1 with the strip between the stagi
 grt_gpl_3,RTL 5b0e444 flow 57f0796,as grt_gpl_2 with the staging read data register fenced,,30721,345.87 x 230.58,46.5,,,,4710,,,4,closure_run_d.rst
 rtl_14,RTL 5b0e444 flow 57f0796,placement repair from the synthesized netlist with the staging row's placement fixed (tree stage in its setup call at landing),161016,30721,345.87 x 230.58,46.5,-0.8,-4.7,10.2,,,,80,closure_run_d.rst
 grt_gpl_4,RTL 5b0e444 flow 57f0796,full global route of grt_gpl_3's placement (stopped with a vector range error in the third extra iteration),,30721,345.87 x 230.58,46.5,,,,,,,2.6,closure_run_d.rst
+cts_15,RTL 5b0e444 flow 57f0796,tree stage of rtl_14 (12718 hold cells from 3227 insertions),,30721,345.87 x 230.58,46.5,-25.5,-3210,3.6,,,,169.9,closure_run_d.rst

@@ -45,7 +45,7 @@ figure is an estimate.
 
 | Target | Limit | Last whole sign-off (`signoff_3`) | Since then | Run |
 |---|---|---|---|---|
-| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints (TT: -92.3 ps) | -283.9 ps at global route before the staging change (estimate); with the change and the gate split, -44.5 ps at the end of the tree stage with one setup call (estimate); with the staging row's placement fixed, -0.8 ps after placement repair (estimate) | `grt_5`, `cts_13`, `rtl_14` |
+| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints (TT: -92.3 ps) | -283.9 ps at global route before the staging change (estimate); with the change and the gate split, -44.5 ps at the end of the tree stage with one setup call (estimate); with the staging row's placement fixed, -0.8 ps after placement repair and -25.5 ps at the end of the tree stage (estimate) | `grt_5`, `cts_13`, `rtl_14`, `cts_15` |
 | Hold at SS, TT and FF | slack >= 0 | -73.5, -103.0 and -135.9 ps | -190.9 ps at FF at global route (estimate), behind a gated branch whose trunk wire runs round the staging macros | `grt_5` |
 | Output budget in `func` | slack >= 0 | -95.7 ps into `scan_out[11]` | not measured | |
 | Slew and capacitance | Liberty and SDC limits | 6,488 slew pins at SS, 4 capacitance pins (53.6 fF) | not measured after routing; macro outputs with more than 30 um of wire are now buffered at placement (1,249) | `rtl_12` |
@@ -138,8 +138,9 @@ Open (each with its figure in `signoff/pending`):
   in the strip between the pairs and the read data register in the
   south-west drew the staging read and write data across the macros, where
   only M6 runs east-west (`runs/closure_run_d.rst`). The strip is now blocked
-  and the register fenced, and the run of that flow (`rtl_14`) was on its way
-  to global route at this landing. Detailed routing, the
+  and the register fenced, and the run of that flow (`rtl_14`) ended its
+  tree stage at WNS -25.5 ps and hold +3.6 ps on estimates (`cts_15`) and was
+  in global route at this landing. Detailed routing, the
   repair after routing (`flow/route_repair.tcl`, never run end to end), DRC,
   LVS, the routed IR drop and the own checks on a routed database wait for
   a run whose timing is close at global route. The machine's build folders
