@@ -174,8 +174,10 @@ Hold repair met 12,447 failing endpoints and made 2,361 and 866 insertions,
 which left 12,718 hold cells in the database (13,116 in ``cts_13``). 4,347
 trunk nets carry the trunk rule. Against ``cts_13`` the stage ends 19 ps
 better in WNS and 8.4 ns better in TNS, but its setup call took about twice
-as long. The global route of this database was running when this was
-written.
+as long. The stage's global route of this database was in its 16th extra
+iteration after about 40 minutes, at about 2.5 minutes an iteration, when the
+session ended, so whether the full database routes without overflow is still
+open.
 
 A full global route (50 extra iterations) of the global placement with the
 read fence (``grt_gpl_4``) stopped in its third extra iteration with

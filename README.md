@@ -139,8 +139,9 @@ Open (each with its figure in `signoff/pending`):
   south-west drew the staging read and write data across the macros, where
   only M6 runs east-west (`runs/closure_run_d.rst`). The strip is now blocked
   and the register fenced, and the run of that flow (`rtl_14`) ended its
-  tree stage at WNS -25.5 ps and hold +3.6 ps on estimates (`cts_15`) and was
-  in global route at this landing. Detailed routing, the
+  tree stage at WNS -25.5 ps and hold +3.6 ps on estimates (`cts_15`) and its
+  global route was still removing overflow in its 16th extra iteration
+  when the session ended. Detailed routing, the
   repair after routing (`flow/route_repair.tcl`, never run end to end), DRC,
   LVS, the routed IR drop and the own checks on a routed database wait for
   a run whose timing is close at global route. The machine's build folders
