@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 36 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Scan enable is high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays a timed input here, so its tree to every SE pin and clock gate test
+# enable is checked against the scan budget below
 # Test mode bypasses the reset synchronizers so the tester controls both resets
 set_case_analysis 1 [get_ports test_mode]
 # The shift procedure holds rst_n released. With scan_en high no flop reads the reset, and
@@ -35,6 +35,9 @@ set_input_delay {*}$on_reg_clk -max 5000 $reg_clk_inputs
 set_input_delay {*}$on_reg_clk -min 0 $reg_clk_inputs
 set_output_delay {*}$on_reg_clk -max 5000 $reg_clk_outputs
 set_output_delay {*}$on_reg_clk -min 0 $reg_clk_outputs
+# scan_en also reaches the SE pins and clock gates of the reg_clk chain
+set_input_delay {*}$on_reg_clk -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$on_reg_clk -min 0 -add_delay [get_ports scan_en]
 
 # Crossings
 # The chains never mix clocks, so only functional crossings remain, bounded as in functional mode
@@ -45,3 +48,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 1185 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# scan_en is timed against the input delay of the clock that captures it. Its launch on
+# the other clock is no path, and the crossing bounds above would hold it to 1.185 ns.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -170,6 +170,10 @@ repair_timing -hold -hold_margin 5
 set other_ends [get_pins -of_objects [all_registers] -filter "direction == input && name != SI && name != SE && name != CLK && name != clk"]
 set_false_path -hold -to $other_ends
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Every hold check is back before the legalization and the reports. A second read_sdc
+# would keep the exception, so it is removed by name.
+unset_path_exceptions -hold -to $other_ends
 timing_setup
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -46,10 +46,12 @@ proc timing_setup {} {
   read_sdc constraints/func.sdc
 
   # The flow leaves scan_en free so that its tree is buffered and shift paths get hold
-  # repair. Its own paths are timed at the 10 ns shift clock by sign-off, so they are
-  # cut here rather than held to the core period.
+  # repair. Its paths to every SE pin and clock gate test enable are timed in shift
+  # mode, with the 5 ns scan budget at the 10 ns shift clock, so only their setup is cut
+  # here rather than held to the core period. Their hold does not depend on the period
+  # and is repaired with the rest.
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 
   # Slew repair alone strings high-fanout nets into long chains, so fanout is capped
   set_max_fanout 32 [current_design]

@@ -7,7 +7,9 @@ kit = "asap7"
 cells = 314000
 
 [limits]
-ir_drop_pct = 3.0
+# Static IR drop: the block's share of the 3% per rail, leaving 0.5% to the chip's grid,
+# because the drops of the two levels add.
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"

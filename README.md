@@ -71,7 +71,7 @@ figure is an estimate.
 | Detailed routing | no violation | 62,210 router markers after one pass | 79,408 after the first pass of `grt_12`'s route (70 minutes at eight threads, 47.0 GB peak); stopped in the second pass, resumable | `route_5` |
 | DRC | no rule beyond a stock block's | 13 rules | not run | |
 | LVS | clean | 4,795 shorts | not run | |
-| Static IR drop | 3% per rail (21 mV) | VSS 5.25%, VDD 3.21% | VSS 2.18%, VDD 2.07% with the new grid on the routed database of `signoff_3` (the flow's own estimate, not sign-off) | `ir_7` |
+| Static IR drop | 2.5% per rail (17.5 mV), the block's share of 3% | VSS 5.25%, VDD 3.21% | VSS 2.18%, VDD 2.07% with the new grid on the routed database of `signoff_3` (the flow's own estimate, not sign-off) | `ir_7` |
 | Power grid check (`grid`) | connected, no unreached pin | passed | passed on the new grid; `power` and `ir` need routed nets and could not run on a global route | `ir_a` |
 | Port registers against the mean clock arrival | 59 ps | 184.0 ps, and 354.6 ps of clock slew at TT | not measured after routing | |
 | Macro clock pins against the register mean (own check) | 59 ps | 201.0 ps, extracted | +167 ps at worst with the leaf feed (`grt_5`); with the feed one level up, nine of eleven within 20 ps and two at +115 and +118 ps on the trial placement (`grt_7`), both at global route; -11 to +20 ps at SS and FF on the placement estimate of the tree stage, with the two long feeds tapped one level higher (`rtl_13`) | `grt_5`, `grt_7`, `rtl_13` |
