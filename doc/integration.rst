@@ -160,8 +160,9 @@ South  ``reg_``, ``scan_``, ``test_mode``, clocks and   116   M5, M7 x 0 to 40
 ====== ================================================ ===== ====== ===========
 
 The placement engine's 576-bit write bus with its valid crosses the block from
-north to south. ``pwb_out_`` is ``pwb_in_`` delayed by exactly 2 ``clk``
-cycles, with no back-pressure and no reset. Its two register stages sit in a
+north to south. ``pwb_out_valid`` is ``pwb_in_valid`` delayed by exactly 2
+``clk`` cycles, and each beat's data leaves with it, with no back-pressure and
+no reset. Its two register stages sit in a
 channel at x 40 to 80 um, the first against the north edge and the second
 against the south edge, so the bus enters and leaves over the same span.
 The placement engine must hold ``pwb_in_valid`` low for at least two cycles
@@ -199,8 +200,9 @@ asserted at any time, is released through a two-stage synchronizer on its own
 clock, and must be held low for at least four cycles of that clock. In
 ``shift`` the synchronizers are bypassed by ``test_mode``, so the tester drives
 both resets directly. The tester must hold ``rst_n`` high while it shifts,
-because through the bypass the reset gates ready and valid outputs at once,
-and the shift constraints take it as constant. Neither reset touches the
+and the shift constraints take it as constant. Through the bypass, ``rx_tready``
+falls in the same cycle as ``rst_n`` and the other readies and valids at the
+next ``clk`` edge. Neither reset touches the
 pass-through.
 
 ``rst_n`` is the AXI reset of every core-clock interface. The top must reset

@@ -311,8 +311,8 @@ beat of 52 bytes (``tkeep`` = ``0x000F_FFFF_FFFF_FFFF``).
      - CRC32c
      -
 
-A Read Request packet that is not one beat of 52 bytes, or whose T, L, DV, RV,
-opcode, QN or MO differ from the table, is malformed. The MSN is counted in the
+A Read Request packet that is not one beat of 52 bytes, or whose ULPDU_Length,
+T, L, DV, RV, opcode, QN or MO differ from the table, is malformed. The MSN is counted in the
 QP state (eight bits) but a mismatch is not reported.
 
 Read Response
@@ -346,8 +346,10 @@ STag and the TO of its first payload byte. The payload starts at byte 16.
 
 A received Read Response is malformed if its ULPDU_Length is below 14 or if the
 packet length differs from ``2 + ULPDU_Length`` rounded up to a multiple of
-four, plus four. Any other opcode, or a Read Request with T set or a Read
-Response with T clear, is a bad opcode.
+four, plus four. Any other opcode, a DV or RV other than 01, or a Read Request
+with T set or a Read Response with T clear, is a bad opcode. A received Read
+Response may have any ULPDU_Length up to 65,535. MULPDU bounds only the FPDUs
+that the block sends.
 
 CRC32c
 ------
@@ -390,15 +392,24 @@ FPDU, and the block handles each as below.
    * - Read Response with a CRC error
      - Event 1. The segment is passed to ``pl_`` marked bad, which moves the
        QP to error.
-   * - Bad opcode, malformed Read Request, or Read Response with
-       ULPDU_Length below 14
+   * - Bad opcode or malformed Read Request
      - Dropped with event 3, nothing reaches ``pl_``
+   * - Read Response with ULPDU_Length below 14
+     - Dropped with event 3 (event 1 instead when its CRC fails), nothing
+       reaches ``pl_``
    * - Read Response whose packet length disagrees with ULPDU_Length
-     - Event 3. The segment goes to ``pl_`` up to the packet's last beat and
-       is marked bad.
+     - Event 3. Its CRC is the packet's last four bytes, and event 1 follows
+       when that fails. The segment goes to ``pl_`` marked bad, with a
+       descriptor length of ULPDU_Length - 14, up to the packet's last beat or
+       the end that ULPDU_Length gives, whichever comes first.
 
 An FPDU that fails its CRC gives event 1. Whether the same FPDU also gives
 event 3, 4 or 5 is left open, and the testbench accepts either.
+
+FPDUs are handled in ``rx_`` order. A Read Request is therefore judged against
+its QP's state and IRD limit when it is processed, behind the response segments
+ahead of it, and that can be long after its ``rx_`` transfer while
+``pl_tready`` is low.
 
 
 Responses
@@ -603,7 +614,10 @@ Every post gets exactly one answer of kind 0 or 2 and every fence one of kind
 has no room for the posts already in flight. ``sq_req_ready`` is also low
 during core reset and the sweep. While ``sq_rel_ready`` is low the answers are
 held in order, and the block may stop taking posts, fences, response data and
-QP_CONFIG writes until it rises. The order of answers for different QPs is free.
+QP_CONFIG writes until it rises. A post or fence is judged when the ordering
+engine processes it, which can be long after its ``sq_req_`` transfer while
+``sq_rel_ready`` is low, so a QP_CONFIG write acknowledged in between applies
+to it. The order of answers for different QPs is free.
 
 
 Events
@@ -717,7 +731,9 @@ read as 0 and are ignored on write. Counters are 32 bits and wrap.
      - RX_FPDUS
      - RO
      - 0
-     - Packets taken on ``rx_``, dropped ones included
+     - Packets taken on ``rx_``, dropped ones included. A packet is counted
+       once it has been checked, which can be long after its ``rx_`` transfer
+       while ``pl_tready`` is low.
    * - 0x06
      - TX_FPDUS
      - RO
@@ -843,7 +859,8 @@ cycles while traffic runs.
      - Youngest table entry
    * - 23
      - match_valid
-     - A read waits for response segments
+     - The QP has a read, granted or waiting, that has not seen its L
+       segment
    * - 22 to 15
      - match_ptr
      - Table entry the next segment is checked against
@@ -869,10 +886,10 @@ testbench checks only the counts and flags.
 Pass-through
 ============
 
-``pwb_out_valid`` and ``pwb_out_data`` equal ``pwb_in_valid`` and
-``pwb_in_data`` delayed by exactly two ``clk`` cycles. There is no
-back-pressure. The data is meaningful only where valid is high, and while
-valid is low it holds the last valid beat. The pipeline takes no reset, so the
+``pwb_out_valid`` is ``pwb_in_valid`` delayed by exactly two ``clk`` cycles,
+and ``pwb_out_data`` holds the data of the last beat that entered with
+``pwb_in_valid`` high, two cycles after it entered. There is no
+back-pressure. The pipeline takes no reset, so the
 delay stays two cycles through any reset of the block. The placement engine
 holds ``pwb_in_valid`` low for at least two cycles during its own reset, and
 ``pwb_out_valid`` is defined two cycles after ``pwb_in_valid`` first is.
