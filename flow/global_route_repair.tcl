@@ -30,9 +30,22 @@ report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
 puts "Global route repair: start at [clock format [clock seconds] -format %T]"
 
-global_route -start_incremental
+# On global route parasitics each repair command keeps an incremental global route of
+# its own, which routes the nets it changes. A second one opened around it rips up the
+# same nets again, and on grt_14 that drove an edge's usage below zero (GRT-0228,
+# usage 65535), so only the legalizations are wrapped here. The first one also sets up
+# the legalizer, without which a buffer insertion at a location stops in
+# Opendp::pointOffMacro.
+proc legalize_routed {args} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$args
+}
+legalize_routed
+
 repair_design
 puts "Global route repair: slew and capacitance repaired at [clock format [clock seconds] -format %T]"
+legalize_routed
 repair_timing -setup -repair_tns 50
 puts "Global route repair: setup repaired at [clock format [clock seconds] -format %T]"
 
@@ -41,8 +54,7 @@ puts "Global route repair: setup repaired at [clock format [clock seconds] -form
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin 5
 puts "Global route repair: hold repaired at [clock format [clock seconds] -format %T]"
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+legalize_routed -congestion_report_file $reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 sta::redirect_file_begin $reports/global_route_repair_timing.txt
