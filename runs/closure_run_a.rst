@@ -41,9 +41,10 @@ memory of each stage come from the ``.time`` files that make now writes.
      - 1.6 GB
    * - ``cts_7``
      - tree and its repair
-     - 649 trunk nets on the rule; WNS -22.9 ps, TNS -2.7 ns, hold +4.2 ps;
-       6,389 hold buffers with the setup guard and 8,367 on scan-in pins
-       (14,756, where ``cts_6`` used 28,053)
+     - 649 trunk nets on the rule; WNS -22.9 ps, TNS -2.7 ns, hold +4.2 ps
+       on scan-in, scan-enable, port and macro pins only; 6,389 hold buffers
+       with the setup guard and 8,367 on scan-in pins (14,756, where
+       ``cts_6`` used 28,053)
      - 37.1 min
      - 4.0 GB
    * - ``grt_5``

@@ -18,7 +18,8 @@ enable pins of the large clock gates and ended after one call::
 Hold repair then met 16,007 failing endpoints (worst -108.1 ps, a staging
 skid-slot scan-in pin) and added 9,172 buffers, and the scan-in pass with the
 setup guard off added 9,049 more. The stage ended at WNS -116.1 ps, TNS
--82.5 ns and hold +2.94 ps. ``report_clock_skew`` shows the cause of the
+-82.5 ns and hold +2.94 ps, a figure that covered only scan-in, scan-enable,
+port and macro pins. ``report_clock_skew`` shows the cause of the
 enable misses. The clock pin of ``u_ort_match.u_desc_gate.u_icg`` arrives at
 341.6 ps and its registers at 614.0 ps, so the enable path loses about 270 ps
 against a register-to-register path. Each of the 39 gates drives one branch of
@@ -277,11 +278,12 @@ and by 21% in area, not to a fifth as the insertion counts suggested.
 exactly the count of ``cts_11`` (23,129), so the growth there came from the
 buffers, not from the split. ``cts_13`` took 110 minutes and 4.0 GB and ended
 at WNS -44.5 ps (``u_stage_buf.u_align.spare_data[296]``), TNS -11.6 ns and
-hold +4.25 ps at the end of the stage, on placement estimates. These are the
-figures of the tree stage as committed in ``bbf494c``, run by hand on the
-placement of ``rtl_13``. ``cts_14`` took 119 minutes and 4.1 GB and ended at
-WNS -32.7 ps, TNS -12.1 ns and hold +4.38 ps, so the delay cells cost 11.8 ps
-of worst setup slack here. The cost sits on two input paths. In ``cts_13`` the
+hold +4.25 ps at the end of the stage (scan-in, scan-enable, port and macro
+pins only), on placement estimates. These are the figures of the tree stage
+as committed in ``bbf494c``, run by hand on the placement of ``rtl_13``.
+``cts_14`` took 119 minutes and 4.1 GB and ended at WNS -32.7 ps, TNS -12.1 ns
+and hold +4.38 ps (the same pins only), so the delay cells cost 11.8 ps of
+worst setup slack here. The cost sits on two input paths. In ``cts_13`` the
 worst two paths run from ``hc_tdata[296]`` and ``hc_tdata[359]`` into
 ``u_stage_buf.u_align.spare_data``. The input budget counts from the
 reference register's late arrival (631.4 ps at SS) and the capture register is
@@ -302,6 +304,10 @@ buffer chain stops closer to the hold need. The next eight paths
 (``u_ord_engine.r_kind[2]`` into ``wb_data``) are within 0.4 ps in both runs.
 The minimum input delay is 0, so at FF these inputs need some hold delay, and
 the coarse step of the delay cell turns it into a setup miss at SS.
+
+Neither run's hold on the functional register inputs was measured, so the
+hold cell counts above compare two repairs whose end on those inputs is not
+known.
 
 Global route of ``flow/global_route.tcl`` was started by hand on the database
 of ``cts_13``. Its first routing was still removing overflow after 22 extra

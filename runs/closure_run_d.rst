@@ -164,7 +164,8 @@ has not run. What it had printed by then:
   3,398 endpoints in ``cts_13``, and ended at -23.1 ps with 545 endpoints
   (worst ``pl_desc_valid``) after about 100 minutes at four threads.
 
-The stage (``cts_15``) ended after 169.9 minutes in 4.2 GB::
+The stage (``cts_15``) ended after 169.9 minutes in 4.2 GB. Its hold figure
+covered only scan-in, scan-enable, port and macro pins::
 
    wns max -25.53
    tns max -3210.37

@@ -193,7 +193,8 @@ Tree stage of ``rtl_15``
 ------------------------
 
 The tree stage of ``rtl_15`` (``cts_16``) ended after 167.2 minutes in 4.2 GB
-at WNS -43.4 ps, TNS -1.5 ns and hold +4.8 ps, with 3,754 trunk nets (4,347 in
+at WNS -43.4 ps, TNS -1.5 ns and hold +4.8 ps (scan-in, scan-enable, port
+and macro pins only), with 3,754 trunk nets (4,347 in
 ``cts_15``). The three-iteration judging route of it with a tenth of M5 to M7
 kept and the trunk rule taken off (``grt_cts16_1``) left 607 overflows,
 against 721 for ``cts_15`` (``grt_cts15_2``). Its global route stage

@@ -31,9 +31,13 @@ figure                  ``cts_16``  ``grt_12``  probe       probe, no clock
 ======================  ==========  ==========  ==========  ===============
 WNS (ps, SS)            -43.4       -145.2      -145.2      -91.1
 TNS (ns, SS)            -1.5        -102.8      -104.4      -51.4
-worst hold (ps)         +4.8        -26.3       -19.8       +0.6
+worst hold (ps)         +4.8 [#]_   -26.3       -19.8       +0.6
 failing endpoints                               3,656
 ======================  ==========  ==========  ==========  ===============
+
+.. [#] On scan-in, scan-enable, port and macro pins only. The tree stage's
+   report left out the functional register inputs, so the hold row gives no
+   tree-stage figure to set against the global route's.
 
 The probe columns read ``grt_12``'s database again in a session of its own
 (global route parasitics, both corners), once as it is and once with the 5%

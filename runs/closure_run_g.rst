@@ -257,7 +257,8 @@ Tree stage and global route of rtl_16
 -------------------------------------
 
 The tree stage of ``rtl_16`` (``cts_17``) ended exactly as ``cts_16`` (WNS
--43.41 ps, TNS -1.51 ns, worst hold +4.80 ps) in 106.8 minutes and 4.2 GB.
+-43.41 ps, TNS -1.51 ns, worst hold +4.80 ps on scan-in, scan-enable, port
+and macro pins only) in 106.8 minutes and 4.2 GB.
 Hold repair inserted 5,444 delay cells and then 719 more on the scan-in pins.
 
 Its global route stage (``grt_13``) reached no overflow after 11 extra

@@ -58,32 +58,32 @@ pr_1,RTL 608eb43 synthesis a835289,placement repair of signoff_3's place.odb wit
 clk_1,RTL 608eb43 synthesis a835289,tree of signoff_3's place_repair.odb with leaf clusters of 25 um; macro feeds beside the nearest leaf; trunk rule (trial),,29670,345.87 x 230.58,45.9,-115.6,-10786,-3.6,,,,28.3,clock_feed.rst
 grt_4,RTL 608eb43 synthesis a835289,global route of clk_1 with M2 at 0.35 (trial),,29670,345.87 x 230.58,45.9,-552.4,-351438,-192.7,0,,,52.5,clock_feed.rst
 rtl_11,RTL 239a1ac,placement repair from an empty build folder (W4 and W6 fixed; new grid; macro outputs buffered),157908,29693,345.87 x 230.58,45.9,-3.4,-26,11.0,,,,22,closure_run_a.rst
-cts_7,RTL 239a1ac flow 3fcebda,tree with 25 um leaf clusters; macro feeds beside the nearest leaf beyond the pin face; trunk rule; both hold repairs (14756 hold buffers),,29693,345.87 x 230.58,45.9,-22.9,-2706,4.2,,,,37,closure_run_a.rst
+cts_7,RTL 239a1ac flow 3fcebda,tree with 25 um leaf clusters; macro feeds beside the nearest leaf beyond the pin face; trunk rule; both hold repairs (14756 hold buffers); its hold report left out the functional register inputs,,29693,345.87 x 230.58,45.9,-22.9,-2706,,,,,37,closure_run_a.rst
 grt_5,RTL 239a1ac flow 22cb4c9,global route of cts_7 with the macro comparison on the global route's wires,,29693,345.87 x 230.58,45.9,-283.9,-167145,-190.9,0,,,29,closure_run_a.rst
-clk_3,RTL 608eb43 synthesis a835289,tree of signoff_3's placement with the macro feed tapped three levels above the leaf (trial; its global route stopped with signal 8 at the first macro trim),,29670,345.87 x 230.58,45.9,-43.0,-12456,4.0,,,,38.8,clock_feed.rst
+clk_3,RTL 608eb43 synthesis a835289,tree of signoff_3's placement with the macro feed tapped three levels above the leaf (trial; its global route stopped with signal 8 at the first macro trim); its hold report left out the functional register inputs,,29670,345.87 x 230.58,45.9,-43.0,-12456,,,,,38.8,clock_feed.rst
 bal_1,RTL 239a1ac flow 22cb4c9,branch trim on the global route's wires tried on the database of grt_5 (no reroute),,29693,345.87 x 230.58,45.9,-282.8,,-146.4,,,,25,clock_feed.rst
-clk_4,RTL 608eb43 synthesis a835289,tree of signoff_3's placement with the feed one level above the leaf through a relay; clock gates at their registers' centre (trial),,29670,345.87 x 230.58,45.9,-41.5,-12496,4.5,,,,37.3,clock_feed.rst
+clk_4,RTL 608eb43 synthesis a835289,tree of signoff_3's placement with the feed one level above the leaf through a relay; clock gates at their registers' centre (trial); its hold report left out the functional register inputs,,29670,345.87 x 230.58,45.9,-41.5,-12496,,,,,37.3,clock_feed.rst
 grt_7,RTL 608eb43 synthesis a835289,global route of clk_4 with the branch and macro trims on the global route's wires (trial),,29670,345.87 x 230.58,45.9,-850.4,-388106,-126.0,0,,,23.9,clock_feed.rst
 rtl_12,RTL 5b0e444 flow 460c0d9,placement repair from an empty build folder with the staging write path change (frozen outline; fences),161016,30721,345.87 x 230.58,46.5,-54.7,-35814,9.3,,,,30,closure_run_b.rst
 cts_8,RTL 5b0e444 flow 3ac4948,tree of rtl_12 with the clock gates moved to their registers' centre (stopped in its setup repair after 85 minutes),,30721,345.87 x 230.58,46.5,-209.8,-89803,,,,,95,closure_run_b.rst
 ir_a,RTL 239a1ac flow 22cb4c9,signoff run --only grid power ir on the final database made from grt_5 (grid passed; power and ir stopped: extraction found no routed net),,29693,345.87 x 230.58,45.9,,,,0,,,6,closure_run_a.rst
 views_1,test database (older RTL; one router pass),hand-off views at three corners and their read-back,,,345.87 x 230.58,,,,,,,,17,handoff_views.rst
-cts_10,RTL 5b0e444 flow 46fae1f,tree of rtl_12 with one setup repair call (18221 hold buffers),,30721,345.87 x 230.58,46.5,-116.1,-82500,2.9,,,,98.5,closure_run_c.rst
+cts_10,RTL 5b0e444 flow 46fae1f,tree of rtl_12 with one setup repair call (18221 hold buffers); its hold report left out the functional register inputs,,30721,345.87 x 230.58,46.5,-116.1,-82500,,,,,98.5,closure_run_c.rst
 split_1,RTL 5b0e444 flow uncommitted (clock gate split),placement repair with the clock gates split by region and one setup repair call; its tree stopped in setup repair at -177.9 ps,,30721,345.87 x 230.58,46.5,-93.4,-138100,,,,,,closure_run_c.rst
 split_2,RTL 5b0e444 flow uncommitted (clock gate split and repeated repair calls),placement repair with five setup repair calls,,30721,345.87 x 230.58,46.5,-0.8,-1.5,,,,,47.4,closure_run_c.rst
 cts_11,RTL 5b0e444 flow uncommitted (as split_2),tree of split_2 (23129 hold buffers; end of setup repair shown; final report not read before the machine was replaced),,30721,345.87 x 230.58,46.5,-27.8,,,,,,70.8,closure_run_c.rst
 drt_probe2,RTL 239a1ac flow 22cb4c9,detailed router at four threads on grt_5's global route (stopped at 30% of the first pass),,29693,345.87 x 230.58,45.9,,,,,17042,,34,closure_run_c.rst
 rtl_13,RTL 5b0e444 flow 49fb8fa,placement repair from an empty build folder with the clock gates split (768) and four setup calls,161016,30721,345.87 x 230.58,46.5,-2.9,-45,9.3,,,,104,closure_run_c.rst
 cts_12,RTL 5b0e444 flow 49fb8fa,tree stage of rtl_13 with repeated setup calls (call 1 to -32.5 ps in 54 minutes; call 2 not ended after two hours),,30721,345.87 x 230.58,46.5,-32.5,-11200,,,,,180,closure_run_c.rst
-cts_13,RTL 5b0e444 flow bbf494c (tree stage by hand),tree of rtl_13 with one setup call and the HB delay cells for hold (13116 delay cells from 4919 insertions),,30721,345.87 x 230.58,46.5,-44.5,-11595,4.3,,,,110,closure_run_c.rst
-cts_14,RTL 5b0e444 flow bbf494c without the delay cells (trial),tree of rtl_13 with one setup call and buffers only for hold (23126 hold buffers),,30721,345.87 x 230.58,46.5,-32.7,-12110,4.4,,,,119,closure_run_c.rst
+cts_13,RTL 5b0e444 flow bbf494c (tree stage by hand),tree of rtl_13 with one setup call and the HB delay cells for hold (13116 delay cells from 4919 insertions); its hold report left out the functional register inputs,,30721,345.87 x 230.58,46.5,-44.5,-11595,,,,,110,closure_run_c.rst
+cts_14,RTL 5b0e444 flow bbf494c without the delay cells (trial),tree of rtl_13 with one setup call and buffers only for hold (23126 hold buffers); its hold report left out the functional register inputs,,30721,345.87 x 230.58,46.5,-32.7,-12110,,,,,119,closure_run_c.rst
 grt_8,RTL 5b0e444 flow bbf494c,global route of cts_13 with a congestion report after each extra iteration (stopped; overflow after the first),,30721,345.87 x 230.58,46.5,,,,32565,,,10,closure_run_d.rst
 grt_gpl_1,RTL 5b0e444 flow bbf494c,global route of rtl_13's global placement with three extra iterations (judging placement),,30721,345.87 x 230.58,46.5,,,,41193,,,4,closure_run_d.rst
 grt_gpl_2,RTL 5b0e444 flow 5b26e64,as grt_gpl_1 with the strip between the staging pairs blocked and the write fences 35% full,,30721,345.87 x 230.58,46.5,,,,29068,,,4,closure_run_d.rst
 grt_gpl_3,RTL 5b0e444 flow 57f0796,as grt_gpl_2 with the staging read data register fenced,,30721,345.87 x 230.58,46.5,,,,4710,,,4,closure_run_d.rst
 rtl_14,RTL 5b0e444 flow 57f0796,placement repair from the synthesized netlist with the staging row's placement fixed (tree stage in its setup call at landing),161016,30721,345.87 x 230.58,46.5,-0.8,-4.7,10.2,,,,80,closure_run_d.rst
 grt_gpl_4,RTL 5b0e444 flow 57f0796,full global route of grt_gpl_3's placement (stopped with a vector range error in the third extra iteration),,30721,345.87 x 230.58,46.5,,,,,,,2.6,closure_run_d.rst
-cts_15,RTL 5b0e444 flow 57f0796,tree stage of rtl_14 (12718 hold cells from 3227 insertions),,30721,345.87 x 230.58,46.5,-25.5,-3210,3.6,,,,169.9,closure_run_d.rst
+cts_15,RTL 5b0e444 flow 57f0796,tree stage of rtl_14 (12718 hold cells from 3227 insertions); its hold report left out the functional register inputs,,30721,345.87 x 230.58,46.5,-25.5,-3210,,,,,169.9,closure_run_d.rst
 grt_9,RTL 5b0e444 flow 57f0796,global route stage of cts_15 with a quarter of every layer kept (stopped in extra iteration 16 when a session ended; run again and stopped in iteration 13 for the reserve change),,30721,345.87 x 230.58,46.5,,,,,,,40,closure_run_e.rst
 grt_cts15_0,RTL 5b0e444 flow 57f0796,global route of cts_15 with three extra iterations a block and the trunk rule (did not end; stopped after the router had taken the rule off 230 nets),,30721,345.87 x 230.58,46.5,,,,,,,15,closure_run_e.rst
 grt_cts15_1,RTL 5b0e444 flow 57f0796,as grt_cts15_0 with the trunk rule taken off every net beforehand,,30721,345.87 x 230.58,46.5,,,,5393,,,8,closure_run_e.rst
@@ -95,7 +95,7 @@ grt_gpl_7,RTL 5b0e444 flow 3143322,as grt_gpl_5 with a tenth of M5 to M7 kept,,3
 grt_10,RTL 5b0e444 flow bcbcda5,global route stage of cts_15 with a tenth of M5 to M7 kept and the trunk rule (first block of 50 extra iterations in about 3.5 hours; rule taken off one net; stopped in the second block),,30721,345.87 x 230.58,46.5,,,,,,,247,closure_run_e.rst
 rtl_15,RTL 5b0e444 flow 3143322,placement repair from rtl_14's netlist and floorplan with the read data register fenced between the pairs (tree stage running at landing),161016,30721,345.87 x 230.58,46.5,-4.3,-43,12.3,,,,80.1,closure_run_e.rst
 grt_11,RTL 5b0e444 flow 64b4415,global route stage of cts_15 with a tenth of M5 to M7 kept and the trunk rule taken off (stopped with GRT-0116 after 50 extra iterations),,30721,345.87 x 230.58,46.5,,,,235,,,170.9,closure_run_e.rst
-cts_16,RTL 5b0e444 flow 3143322,tree stage of rtl_15,,30721,345.87 x 230.58,46.5,-43.4,-1514,4.8,,,,167.2,closure_run_e.rst
+cts_16,RTL 5b0e444 flow 3143322,tree stage of rtl_15; its hold report left out the functional register inputs,,30721,345.87 x 230.58,46.5,-43.4,-1514,,,,,167.2,closure_run_e.rst
 grt_cts16_1,RTL 5b0e444 flow 3143322,three-iteration judging route of cts_16 with a tenth of M5 to M7 kept and the trunk rule taken off,,30721,345.87 x 230.58,46.5,,,,607,,,8,closure_run_e.rst
 grt_12,RTL 5b0e444 flow e6f9c78,global route stage of cts_16 (no overflow after 10 extra iterations),,30721,345.87 x 230.58,46.5,-145.2,-102755,-26.3,0,,,54.8,closure_run_f.rst
 route_5,RTL 5b0e444 flow e6f9c78,detailed route of grt_12 at eight threads (first pass saved; stopped in the second for memory),,30721,345.87 x 230.58,46.5,,,,,79408 after the first pass,,103,closure_run_f.rst
@@ -111,7 +111,7 @@ rtl_16,RTL 5b0e444 flow 116756b,flow from the synthesized netlist through placem
 tree_single,RTL 5b0e444 flow 116756b,tree stage of rtl_16 up to timing repair with the gates as sinks of one tree (-no_insertion_delay) and the trim to the 90th percentile (probe),,30721,345.87 x 230.58,46.5,-101.0,-53863,-83.0,,,,9.5,closure_run_g.rst
 tree_single_up,RTL 5b0e444 flow 116756b,as tree_single with every gate one level up the tree (probe),,30721,345.87 x 230.58,46.5,-105.3,-64862,-170.1,,,,9.4,closure_run_g.rst
 grt_probe,RTL 5b0e444 flow 116756b,global route of tree_base (before timing repair) with three extra iterations; timing on its parasitics (probe),,30721,345.87 x 230.58,46.5,-292.1,-243039,-86.1,237,,,17.1,closure_run_g.rst
-cts_17,RTL 5b0e444 flow 116756b,tree stage of rtl_16 (repeats cts_16 exactly; 5444 and 719 hold cells),,30721,345.87 x 230.58,46.5,-43.4,-1514,4.8,,,,106.8,closure_run_g.rst
+cts_17,RTL 5b0e444 flow 116756b,tree stage of rtl_16 (repeats cts_16 exactly; 5444 and 719 hold cells); its hold report left out the functional register inputs,,30721,345.87 x 230.58,46.5,-43.4,-1514,,,,,106.8,closure_run_g.rst
 grt_13,RTL 5b0e444 flow c1ee1ad,global route stage of cts_17 (no overflow after 11 extra iterations); trim rounds timed unrouted trim nets and left the free-running tree 53 ps late; its repair stage stopped,,30721,345.87 x 230.58,46.5,-254.7,-139531,-73.6,0,,,16.0,closure_run_g.rst
 grt_repair_probe,RTL 5b0e444 flow 116756b,repair on the global route's parasitics of grt_probe (repair_design then one setup call) and incremental route (probe),,30721,345.87 x 230.58,46.5,-117.4,-145607,-86.6,,,,78,closure_run_g.rst
 grt_14,RTL 5b0e444 flow 009cfc9,global route stage of cts_17 with the trim's changed nets routed between rounds (no overflow after 11 extra iterations),,30721,345.87 x 230.58,46.5,-201.2,-109737,-25.9,0,,,19.0,closure_run_g.rst
