@@ -489,9 +489,12 @@ from lane 0 to the last byte.
 For the second descriptor of the example (source TO ``0x10592``) the first beat
 has lanes 18 to 63, 21 full beats follow, and the last beat has lanes 0 to 35.
 
-A completion packet whose tag is not that of the oldest outstanding descriptor
-is taken whole and dropped with event 6 (QP field 0), nothing of it is sent,
-and the oldest descriptor stays outstanding. A packet whose length differs from
+A descriptor is outstanding from its transfer on ``hrd_`` until its completion
+packet has been taken. A completion packet whose tag is not that of the oldest
+outstanding descriptor is taken whole and dropped with event 6 (QP field 0),
+nothing of it is sent, and the oldest descriptor stays outstanding. This holds
+also for the tag of a descriptor that is waiting on ``hrd_`` and has not yet
+been taken. A packet whose length differs from
 its descriptor's is outside this specification.
 
 ``hc_tready`` is low during core reset and the sweep, and can drop for a cycle
@@ -561,8 +564,9 @@ segment with L set must use up exactly the bytes left. A failure gives event 4
 still passed, marked bad.
 
 When the last beat of a segment with L set is taken on ``pl_``, the read is
-complete. Only then may the block grant a waiting post or release a fence on
-that QP. When the last beat of a segment marked bad is taken, the QP moves to
+complete. Only then may a completion grant a waiting post or release a fence
+on that QP. A QP_CONFIG write can also grant a waiting post (see
+`QP registers`_). When the last beat of a segment marked bad is taken, the QP moves to
 error, if it is open and not already there, and its reads are flushed (see `Closing a QP and errors`_).
 The exceptions are segments of reads that a flush has already freed, which are
 described there.
@@ -593,8 +597,9 @@ most one post or fence waiting.
      - Given
    * - 0
      - read granted
-     - At once if the QP has fewer than ORD reads granted, else when its
-       oldest read completes on ``pl_``
+     - At once if the QP has fewer than ORD reads granted, else when a
+       completion on ``pl_`` or a QP_CONFIG write leaves it with fewer than
+       ORD reads granted
    * - 1
      - fence released
      - At once if the QP has no read outstanding, else when its last
@@ -799,8 +804,11 @@ A write to QP_CONFIG acts on the QP in QP_INDEX as follows.
      - Opens the QP with a fresh word (counts zero, no reads, error and fence
        clear, MSN zero) and the written limits. late_count is kept.
    * - 1 to 1
-     - Changes only the limits. They apply to every event of the QP processed
-       after ``reg_ack``.
+     - Changes the limits, which apply to every event of the QP processed
+       after ``reg_ack``. If a post waits and the QP is not in error and has
+       fewer reads granted than the new ORD, the write grants it, and its kind
+       0 answer is queued on ``sq_rel_`` before ``reg_ack`` rises. Such a
+       write can therefore wait until ``sq_rel_ready`` rises.
    * - 1 to 0
      - Closes the QP and flushes its reads (see `Closing a QP and errors`_).
        ``reg_ack`` follows the end of the flush.
@@ -1019,14 +1027,18 @@ Where requests meet
        on ``tx_``, and ``tx_`` takes one beat of one FPDU per cycle.
    * - A QP_CONFIG write to a QP with work in flight
      - Accepted requests and granted reads go on. The new limits apply to
-       events after ``reg_ack``. A raised ORD does not grant a waiting post at
-       the write. The post is granted when the QP's next read completes, so on
-       a QP with no read granted it waits until a close flushes it.
+       events after ``reg_ack``, and a raised ORD grants a waiting post at the
+       write (see `QP registers`_). For example, QP 33 at ORD 0 with a post
+       waiting gets kind 0 for it as QP_CONFIG 0x80000004 takes effect.
+   * - A post, or the completion of the QP's oldest read, close to a
+       QP_CONFIG write that raises ORD
+     - The post is granted once (kind 0), in either order.
    * - A completion whose tag has no outstanding descriptor
      - Taken whole and dropped with event 6. Nothing reaches ``tx_``.
    * - A post when the QP has ORD reads granted
-     - Waits ungranted in its own table entry. It is granted (kind 0) after
-       the last beat of the QP's oldest read is taken on ``pl_``.
+     - Waits ungranted in its own table entry. It is granted (kind 0) once a
+       completion on ``pl_`` or a QP_CONFIG write leaves the QP with fewer than
+       ORD reads granted.
    * - A post and the completion of the QP's oldest read in one cycle, with
        ORD reached
      - The post is granted once, after the completion, in either order.
@@ -1095,7 +1107,8 @@ segment was marked bad.
 
 The other segments of a flushed read are not counted. A segment whose table
 check found the QP closed or in error, or was still under way when the flush
-started, belongs to a read that the flush has freed. With a good CRC its
+started, or had not been made when the flush started or a close took effect,
+belongs to a read that the flush has freed. With a good CRC its
 completion changes nothing, also after a reopen. For example, QP 5 is closed
 while read A's only segment waits for its table check. The segment is passed
 marked bad with event 4, and when its last beat is taken after the reopen,
@@ -1113,8 +1126,9 @@ fall on either side. A bad segment whose last beat is taken before the
 ``reg_req`` of a close therefore moves the QP to error ahead of the close, and
 one taken before the ``reg_req`` of the open never reaches the reopened QP. The
 write waits for at most three completions and the flushes they start, but a
-completion or a flush step may need room for an answer on ``sq_rel_``, so the
-write can wait until ``sq_rel_ready`` rises.
+completion or a flush step may need room for an answer on ``sq_rel_``, and a
+write that keeps the QP open needs room for the grant it may give, so the write
+can wait until ``sq_rel_ready`` rises.
 
 For example, QP 5 has read A granted and a fence waiting, and the send queue
 engine holds ``sq_rel_ready`` low with four answers for QPs 6 to 9 queued. A
@@ -1124,8 +1138,23 @@ event 8 is raised before the close takes effect. The close finds QP 5 in error
 and raises no second event 8. After the open, a post on QP 5 is granted with
 kind 0.
 
-A segment of the old read that reaches the table check only after the reopen is
-checked against the reopened QP's reads like any other segment. It fails the
+A close is ordered against the QP's Read Response segments by their ``rx_``
+transfer. A segment taken on ``rx_`` before ``reg_req`` of the close rises is
+judged against the QP as it stood before the close. If its table check has
+not been made when the close takes effect, it is passed marked bad with event
+4, and with a good CRC its completion changes nothing, also after a reopen.
+This holds as well for the close of a QP in error or already closed. A segment
+taken after ``reg_ack`` of the open is checked against the reopened QP's reads,
+and one taken in between may be judged either way.
+
+For example, QP 45 at ORD 4 has read A granted and ``pl_tready`` is low. Six
+one-beat segments of A are taken on ``rx_``, QP 45 is closed and reopened, and
+read B is granted. Every segment of A whose check had not been made at the
+close is passed marked bad with event 4, QP 45 stays open, and B's segment is
+placed good and completes B.
+
+A segment of the old read that is taken on ``rx_`` after the close is checked
+against the reopened QP's reads like any other segment. It fails the
 STag, TO or length compare and moves the QP to error, unless the new read uses
 the old read's sink STag with a TO and length that the old segment fits, in
 which case the old data is placed for the new read. Software must therefore not
@@ -1136,8 +1165,9 @@ open QP without a read.
 
 A flush starts when the close of an open QP takes effect, or when the
 completion of a bad segment is processed, which can be some cycles after its
-last beat is taken. A segment of the QP whose table check is still under way at
-that point is passed marked bad with event 4. Segments checked before that
+last beat is taken. A segment of the QP whose table check is under way at that
+point, or that has been taken on ``rx_`` and waits for its check, is passed
+marked bad with event 4. Segments checked before that
 point keep their verdict.
 
 Read Requests already accepted on a closed QP are still answered, and its

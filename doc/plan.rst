@@ -396,8 +396,10 @@ than two entries of its write buffer are in use.
    * - Register access
      - Reads or writes the word for ``csr`` (QP_CONFIG, QP_STATE_LO and
        QP_STATE_HI). A write waits for the completions ahead of it (see
-       `Writes behind completions`_). A close of an open QP starts a flush
-       and is answered when the flush ends.
+       `Writes behind completions`_). A write that leaves the QP open and not
+       in error grants its waiting post if granted_count is below the new
+       ord_limit. A close of an open QP starts a flush and is answered when
+       the flush ends.
 
 ``sq_req_ready`` is low while the free ORT entries do not exceed the posts in
 the ordering pipeline, so a post never waits for table space. ``csr`` keeps
@@ -433,8 +435,8 @@ response last when its check found the read and failed the compare, when its
 CRC is bad, or when it is a stray, which is a miss on a QP that is open and not
 in error. On a miss ``ord_engine`` returns that state in bit 0 of
 ``lookup_resp_index``, and ``ort_match`` keeps it per slot. A miss on a closed
-or error QP, or a check that a flush poisoned, comes from a read the flush has
-freed, so with a good CRC it sends nothing and a reopened QP stays clean. Any
+or error QP, a check that a flush poisoned, or a segment marked when a flush
+started or a close took effect, comes from a read the flush has freed, so with a good CRC it sends nothing and a reopened QP stays clean. Any
 of these events moves the QP to error if it is processed with late_count at
 zero. For example, QP 5 is closed while the last beat of a middle segment of
 read A, with a CRC error, waits on ``pl_`` and A's L segment has not arrived.
@@ -443,8 +445,8 @@ it. Had the segment's CRC been good, its check would have passed and it would
 send nothing. QP 4, open with no read, that gets a segment with a good CRC goes
 to error when the segment's last beat is taken (design review, W4).
 
-A segment of an old read that reaches its lookup only after the reopen cannot
-be told from a stray, because the QP word no longer holds anything of the old
+A segment of an old read taken on ``rx_`` after the close can reach its lookup
+after the reopen, and it cannot be told from a stray, because the QP word no longer holds anything of the old
 read. It is taken as one and moves the reopened QP to error, as a compare
 against the new read would (design review, W5). Sending the event for every
 miss would also move the reopened QP to error for the segments that missed
@@ -456,7 +458,9 @@ Writes behind completions
 
 A response last can wait in the holding register for a long time, because it
 needs room in the release queue and the send queue engine may hold
-``sq_rel_ready`` low. A QP_CONFIG write needs no such room. If a close and an
+``sq_rel_ready`` low. A close needs no such room, but a write with bit 31 set
+enters only with room in the release queue, because it grants the QP's waiting
+post when granted_count is below the new ord_limit. If a close and an
 open passed the completion of a bad segment taken while the QP was open, that
 completion would move the reopened QP to error, although it is not counted in
 late_count (a segment without L). So ``ord_engine`` holds a QP_CONFIG write
@@ -512,21 +516,28 @@ Checks in flight at a flush
 
 A flush can free the entry of a segment whose check is still under way, and a
 new post can take that entry. ``ord_engine`` therefore raises
-``flush_start_valid`` with ``flush_start_qp`` in the cycle after the event that
-starts a flush (a bad response last or the close of an open QP). ``ort_match``
+``flush_start_valid`` with ``flush_start_qp`` in the cycle after a bad response
+last that starts a flush, and after every close, also of a QP that is in error
+or already closed. ``ort_match``
 poisons its check in progress when the QP matches. It then drops the write-back
 and treats the segment as having no outstanding read, so the segment is passed
 marked bad with event 4. A poisoned segment with L set whose lookup found its
 read has already moved the match pointer, so its response last keeps the
 last-segment flag and is counted as late.
 
-The pulse costs one flip-flop, since ``flush_qp`` already holds the QP. The
+The pulse costs one flip-flop, since ``flush_qp`` already holds the QP. A close
+that starts no flush loads ``flush_qp`` too, which is safe because no flush runs
+while a QP_CONFIG write is in the pipeline. The
 flush frees its first entry two cycles after the pulse, a post takes it a
 cycle later at the earliest, and the table write of that post comes one cycle
 after that. Any write-back from the pulse on is dropped, so an old check never
 writes into a reused entry. A lookup taken in the pulse cycle or later enters
-the ordering pipeline behind the flush and misses, so a check in
-``CHECK_IDLE`` is left alone.
+the ordering pipeline behind the flush and misses, so that check is left
+alone. A segment of the QP still waiting for its lookup, in a slot of
+``ort_match`` or in the input, skid or segment register of ``rx_ingress``, is
+marked by the pulse instead. A marked segment gets no lookup and ends as a miss
+on a closed QP, so it is never checked against a reopened QP. The marks cost
+seven flip-flops, each with a 10-bit QP compare.
 
 A response last that is dropped while late_count is above zero, or that finds
 its QP closed or in error, starts no flush and poisons nothing. Poisoning at

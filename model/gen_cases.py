@@ -12,6 +12,10 @@ import reference as m  # noqa: E402
 # Record opcodes, as decoded by tb/tb_sundress_rre.sv
 END, RXRAW, TXEXP, POST, FENCE, RXSEG, WAIT, IDLE, INITWAIT = range(9)
 REGW, REGR, EVENT, READY, RESET, STRAY, MARK, HOSTLAT, PWB, VALID = range(9, 19)
+HRDHOLD, EARLY = 19, 20
+
+# The QP's waiting post must be answered within b cycles
+GRANT_DUE = 21
 
 # Register word addresses
 REG_ID = 0x00
@@ -201,6 +205,22 @@ class Case:
         self.model.events.append((m.event_word(m.EV_STRAY_COMPLETION, 0), m.FULL, 0))
         self.events()
 
+    # completions ahead of their descriptor
+    def hold_descriptors(self, count):
+        self.add(HRDHOLD, a=count)
+
+    def release_descriptors(self):
+        self.add(HRDHOLD, flags=1)
+
+    def early_completion(self, after_owed, stalled, stag=0x7100_0000):
+        """A completion with the tag of the descriptor held on hrd_, sent once it has waited there."""
+        self.add(EARLY, flags=2 if after_owed else 0, b=stag, d=stalled)
+        self.model.events.append((m.event_word(m.EV_STRAY_COMPLETION, 0), m.FULL, 0))
+        self.events()
+
+    def early_check(self):
+        self.add(EARLY, flags=1)
+
     # requester side
     def post(self, qp, length, to=None, must_wait=False):
         if to is None:
@@ -212,6 +232,10 @@ class Case:
         self.add(POST, flags=2 if must_wait else 0, a=qp, b=read.stag, c=to, d=length, e=answer,
                  g=read.post_id)
         return read
+
+    def grant_due(self, qp, cycles=100):
+        assert all(read.granted for read in self.model.qps[qp].reads)
+        self.add(GRANT_DUE, a=qp, b=cycles)
 
     def fence(self, qp):
         answer = m.Answer(qp, True)
@@ -501,6 +525,53 @@ def ordering(case):
     case.idle()
     case.reg_read(REG_STATUS, 0, 1)
 
+    # ORD raised from 0 over a post that waits with nothing granted
+    case.open_qp(33, ird=0, ord_limit=0)
+    first = case.post(33, 100)
+    case.qp_state(33)
+    case.wait(300)
+    case.configure(33, 1, 0, 4)
+    case.grant_due(33)
+    case.qp_state(33)
+
+    # ORD lowered to 0 under two granted reads, which then complete without granting the
+    # third post, and raised again
+    case.open_qp(34, ird=0, ord_limit=2)
+    done = [case.post(34, 300), case.post(34, 200)]
+    third = case.post(34, 150)
+    case.wait(50)
+    case.configure(34, 1, 0, 0)
+    for read in done:
+        case.respond(read)
+    case.wait(200)
+    case.qp_state(34)
+    case.configure(34, 1, 0, 4)
+    case.grant_due(34)
+    case.qp_state(34)
+
+    # ORD raised from 1 to 2 while the granted read is still outstanding, so the grant must
+    # come at the write and not at that read's completion
+    case.open_qp(35, ird=0, ord_limit=1)
+    held = case.post(35, 400)
+    second = case.post(35, 250)
+    case.wait(50)
+    case.qp_state(35)
+    case.configure(35, 1, 0, 2)
+    case.grant_due(35)
+    case.qp_state(35)
+
+    # The three QPs go on working
+    for read in (first, third, held, second):
+        case.respond(read)
+    case.idle()
+    for qp in (33, 34, 35):
+        read = case.post(qp, 64)
+        case.respond(read)
+        case.fence(qp)
+    case.idle()
+    for qp in (33, 34, 35):
+        case.qp_state(qp)
+
 
 def requests(case):
     start(case)
@@ -762,6 +833,55 @@ def errors(case):
     case.request(1, 0)
     case.request(1, 5)
     case.idle()
+
+    # A completion with the tag of the descriptor waiting on hrd_ arrives before that
+    # descriptor is taken. It must be dropped with event 6, and the FPDU must wait for the
+    # genuine completion. First with nothing outstanding, after the completions of the
+    # read's first two descriptors.
+    case.add(HOSTLAT, b=8)
+    case.open_qp(274, ird=16, ord_limit=4)
+    case.hold_descriptors(2)
+    case.request(274, 6342, src_to=0xFFFFFECA)
+    case.early_completion(after_owed=True, stalled=100)
+    case.wait(100)
+    case.expect_valid(HRD)
+    case.early_check()
+    case.qp_state(274)
+    case.release_descriptors()
+    case.idle()
+    case.qp_state(274)
+
+    # The same with the only descriptor of a one-FPDU read held, so no descriptor has been
+    # taken for the read at all
+    case.hold_descriptors(0)
+    case.request(274, 1000, src_to=0x3_0000_0021)
+    case.early_completion(after_owed=True, stalled=100)
+    case.wait(100)
+    case.expect_valid(HRD)
+    case.early_check()
+    case.release_descriptors()
+    case.idle()
+
+    # Then ahead of the genuine completion of the read's first descriptor, which is still
+    # outstanding and must be taken afterwards
+    case.add(HOSTLAT, b=200)
+    case.hold_descriptors(1)
+    case.request(274, 3000, src_to=0x2_0000_0013)
+    case.early_completion(after_owed=False, stalled=20)
+    case.wait(100)
+    case.expect_valid(HRD)
+    case.early_check()
+    case.release_descriptors()
+    case.idle()
+
+    # The QP and the host side go on as usual
+    case.add(HOSTLAT, b=64)
+    case.request(274, 2000)
+    read = case.post(274, 1500)
+    case.respond(read)
+    case.fence(274)
+    case.idle()
+    case.qp_state(274)
 
 
 def reset_core(case):
@@ -1057,6 +1177,134 @@ def reopen(case):
     case.respond(new)
     case.idle()
     case.qp_state(75)
+    checks_at_close(case)
+
+
+# Segments taken on rx_ before a close but not yet looked up
+RULE, CLOSE_CHECK = 23, 24
+
+
+def rule(case, text=""):
+    """Names the rule that the records up to the next rule record test. No text ends it."""
+    data = text.encode()
+    case.add(RULE, b=len(data))
+    for offset in range(0, len(data), 64):
+        case.raw(data[offset:offset + 64])
+
+
+def send_unchecked(case, read, pieces, checked):
+    """Sends segments of read on rx_ with the model checking only the first ones.
+
+    The others are checked by close_behind after the flush. The bench also accepts a bad
+    verdict with event 4 on the first ones, because the ports do not show how far the
+    design has looked up when the close arrives.
+    """
+    case.add(CLOSE_CHECK, a=read.qp, b=len(pieces))
+    group = {"qp": read.qp, "checked": checked, "segments": [], "placed": []}
+    for offset, length, last in pieces:
+        to = read.to + offset
+        fpdu = m.read_response_fpdu(read.stag, to, m.mem_bytes(read.stag, to, length), last)
+        case.add(RXSEG, flags=1 if last else 0, a=read.qp, b=read.stag, c=to, d=length, e=m.fpdu_crc(fpdu),
+                 g=read.post_id)
+        group["segments"].append((case.records[-1][1], read.stag, to, length, last))
+    for segment in group["segments"][:checked]:
+        check_waiting(case, group, *segment)
+    case.events()
+    return group
+
+
+def check_waiting(case, group, fields, stag, to, length, last):
+    qp = group["qp"]
+    freed = case.model.freed_check(qp, True)
+    good, read = case.model.response_segment(qp, stag, to, length, last, True)
+    fields["flags"] |= 2 if good else 0
+    fields["h"] = read.post_id if read is not None and last else 0
+    group["placed"].append((read if last else None, last, good, freed))
+
+
+def close_behind(case, group):
+    qp = group["qp"]
+    state = case.model.qps[qp]
+    assert case.model.configure(qp, 0, state.ird, state.ord)
+    for segment in group["segments"][group["checked"]:]:
+        check_waiting(case, group, *segment)
+    for _ in range(group["checked"]):
+        case.model.events.append((m.event_word(m.EV_NO_READ, qp), m.FULL, 1))
+    case.events()
+    case.reg_write(REG_QP_INDEX, qp)
+    case.reg_write(REG_QP_CONFIG, (state.ird << 5) | state.ord)
+
+
+def place_group(case, group):
+    for read, last, good, freed in group["placed"]:
+        case.model.segment_placed(group["qp"], read, last, good, freed)
+    case.events()
+
+
+def end_group(case, group):
+    case.add(CLOSE_CHECK, a=group["qp"], d=group["checked"])
+
+
+def next_read(case, qp, length):
+    """A read and a fence behind it. The segment is sent only after the post's answer, so
+    a QP that went to error fails the run here rather than holding the segment forever."""
+    read = case.post(qp, length)
+    case.idle()
+    case.fence(qp)
+    case.segment(qp, read.stag, read.to, length, True)
+    case.idle()
+    case.qp_state(qp)
+
+
+def checks_at_close(case):
+    # Read A's six one-beat segments are all taken on rx_ while pl_ is stalled, and the last
+    # is still to be looked up when QP 45 is closed. Read B is granted on the reopened QP and
+    # its segment arrives before pl_tready rises.
+    rule(case, "QP 45: a segment taken on rx_ before the close is judged against the closed QP, "
+               "never against read B of the reopened QP")
+    case.open_qp(45, ird=0, ord_limit=4)
+    old = case.post(45, 240)
+    case.idle()
+    case.ready(PL, 100)
+    group = send_unchecked(case, old, [(40 * n, 40, n == 5) for n in range(6)], checked=5)
+    case.wait(180)
+    case.expect_valid(PL, drained=True)
+    close_behind(case, group)
+    case.qp_state(45)
+    case.open_qp(45, ird=0, ord_limit=4)
+    new = case.post(45, 300)
+    case.segment(45, new.stag, new.to, 300, True, wait_post=new.post_id, hold=True)
+    case.wait(100)
+    case.ready(PL, 0)
+    place_group(case, group)
+    case.place_held()
+    case.idle()
+    end_group(case, group)
+    case.qp_state(45)
+    next_read(case, 45, 500)
+
+    # The same with middle segments of A only, and no read on the reopened QP until A's
+    # segments have left pl_
+    rule(case, "QP 46: a middle segment taken on rx_ before the close is judged against the closed QP "
+               "and leaves the reopened QP open")
+    case.open_qp(46, ird=0, ord_limit=4)
+    old = case.post(46, 280)
+    case.idle()
+    case.ready(PL, 100)
+    group = send_unchecked(case, old, [(40 * n, 40, False) for n in range(6)], checked=5)
+    case.wait(180)
+    case.expect_valid(PL, drained=True)
+    close_behind(case, group)
+    case.open_qp(46, ird=0, ord_limit=4)
+    case.qp_state(46)
+    case.wait(100)
+    case.ready(PL, 0)
+    place_group(case, group)
+    case.idle()
+    end_group(case, group)
+    case.qp_state(46)
+    next_read(case, 46, 300)
+    rule(case)
 
 
 def passthrough(case):

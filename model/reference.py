@@ -285,6 +285,10 @@ class Model:
             qp.valid = False
         qp.ird = ird
         qp.ord = ord_limit
+
+        # A raised ORD grants a waiting post as the write takes effect
+        if qp.valid:
+            self.grant(number)
         return True
 
     # responder side
@@ -383,9 +387,20 @@ class Model:
             read.last_checked = True
         return good, read
 
-    def segment_placed(self, number, read, last, good):
+    def freed_check(self, number, crc_good):
+        """True when a table check made now belongs to a read that a flush has freed.
+
+        That is a check on a QP that is closed or in error. With a good CRC the segment's
+        completion changes nothing, also after a reopen.
+        """
+        qp = self.qps[number]
+        return (crc_good or not self.crc_enable) and not (qp.valid and not qp.error)
+
+    def segment_placed(self, number, read, last, good, freed=False):
         """pl_ handshake of a segment's last beat; read is the one it completes, if any."""
         qp = self.qps[number]
+        if freed:
+            return
         # Completions up to the last one owed by a flushed read are dropped
         if qp.late > 0:
             if last and read is not None:

@@ -61,7 +61,7 @@ module ord_engine
   input  logic        done_read_last,
   input  logic        done_good,
 
-  // flush start, one cycle after the event that starts it
+  // flush start, one cycle after the event that starts it, and after every close
   output logic        flush_start_valid,
   output logic [9:0]  flush_start_qp,
 
@@ -442,7 +442,8 @@ module ord_engine
       p_kind = sq_hold_op ? K_FENCE : K_POST;
       p_qp = sq_hold_qp;
       sq_take = 1'b1;
-    end else if (csr_pending && !(csr_hold_write && (flush_busy || done_ahead)) && other_ok[csr_hold_qp[1:0]]) begin
+    end else if (csr_pending && !(csr_hold_write && (flush_busy || done_ahead || (csr_hold_open && !rel_room)))
+                 && other_ok[csr_hold_qp[1:0]]) begin
       p_valid = 1'b1;
       p_kind = K_CSR;
       p_qp = csr_hold_qp;
@@ -508,7 +509,8 @@ module ord_engine
       s_entry <= alloc ? free_head : sq_hold_entry;
       s_open <= csr_hold_open;
       s_limits <= csr_hold_limits;
-      s_release <= p_kind == K_LAST || p_kind == K_FLUSH || p_kind == K_POST || p_kind == K_FENCE;
+      s_release <= p_kind == K_LAST || p_kind == K_FLUSH || p_kind == K_POST || p_kind == K_FENCE
+                   || (p_kind == K_CSR && csr_hold_write && csr_hold_open);
       case (p_kind)
         K_LAST: begin
           s_flag <= done_hold_last;
@@ -909,11 +911,20 @@ module ord_engine
         end
 
         // A QP in error was flushed when it went there, so its close has
-        // nothing to free.
+        // nothing to free. A write that leaves the QP open also grants a
+        // waiting post that the new ORD allows, because a QP with no read
+        // granted has no completion left to do it.
         K_CSR: begin
           next_word = csr_word;
           if (close_flush) begin
             flush_start = 1'b1;
+          end else if (r_flag && r_open && qp_live && word.post_waiting && word.granted_count < r_limits[4:0]) begin
+            next_word.post_waiting = 1'b0;
+            next_word.granted_count = word.granted_count + 5'd1;
+            grant = 1'b1;
+            grant_index = word.ort_tail;
+            rel_push = 1'b1;
+            rel_push_kind = REL_GRANTED;
           end
         end
 
@@ -987,11 +998,20 @@ module ord_engine
   end
 
   // flush walk
+
+  // A close of a QP in error or already closed starts no flush, but it still
+  // sends flush_start. ort_match and rx_ingress then mark the QP's segments
+  // that wait for their lookup, because those were taken on rx_ before the
+  // close and a lookup after a reopen would check them against the new reads.
+  logic close_write;
+
+  assign close_write = r_valid && r_kind == K_CSR && r_flag && !r_open;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_start_valid <= 1'b0;
     end else begin
-      flush_start_valid <= flush_start;
+      flush_start_valid <= flush_start || close_write;
     end
   end
 
@@ -1006,6 +1026,8 @@ module ord_engine
       flush_active <= 1'b1;
       flush_qp <= r_qp;
       flush_freed <= '0;
+    end else if (close_write) begin
+      flush_qp <= r_qp;
     end else if (flush_end) begin
       flush_active <= 1'b0;
     end else if (r_valid && r_kind == K_FLUSH && release_entry) begin

@@ -23,6 +23,7 @@ module ort_match
   input  logic [63:0]  seg_to,
   input  logic [15:0]  seg_length,
   input  logic         seg_read_last,
+  input  logic         seg_flushed,
   input  logic         seg_status_valid,
   input  logic         seg_status_crc_ok,
 
@@ -96,6 +97,8 @@ module ort_match
   logic [SLOTS-1:0] slot_pass;
   logic [SLOTS-1:0] slot_crc_known;
   logic [SLOTS-1:0] slot_crc_ok;
+  logic [SLOTS-1:0] slot_flushed;
+  logic [SLOTS-1:0] slot_flush_hit;
 
   logic [SLOT_BITS-1:0] write_ptr;
   logic [SLOT_BITS-1:0] check_ptr;
@@ -164,6 +167,7 @@ module ort_match
     end
 
     assign slot_header[index] = header;
+    assign slot_flush_hit[index] = flush_start_valid && header.qp == flush_start_qp;
   end
 
   // Whole headers are selected first, because Icarus cannot take a field of
@@ -171,6 +175,28 @@ module ort_match
   assign check_header = slot_header[check_ptr];
   assign retire_header = slot_header[retire_ptr];
   assign desc_header = slot_header[desc_ptr];
+
+  // A segment that waits for its lookup, here or in rx_ingress, when
+  // flush_start_valid names its QP is marked flushed. It gets no lookup and
+  // ends as if it had found the QP closed, because the QP may be reopened
+  // before its turn.
+  logic seg_flush_hit;
+
+  assign seg_flush_hit = flush_start_valid && seg_qp == flush_start_qp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_flushed <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (allocate && write_ptr == SLOT_BITS'(slot)) begin
+          slot_flushed[slot] <= seg_flushed || seg_flush_hit;
+        end else if (slot_flush_hit[slot]) begin
+          slot_flushed[slot] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,8 +255,8 @@ module ort_match
   logic [127:0] table_rdata;
 
   assign check_pending = check_ptr != write_ptr;
-  assign check_found = check_state != CHECK_WAIT;
-  assign lookup_valid = check_state == CHECK_IDLE && check_pending;
+  assign check_found = check_state == CHECK_COMPARE || check_state == CHECK_WRITE;
+  assign lookup_valid = check_state == CHECK_IDLE && check_pending && !slot_flushed[check_ptr];
   assign lookup_qp = check_header.qp;
   assign lookup_read_last = check_header.read_last;
 
@@ -260,6 +286,12 @@ module ort_match
     check_stray = 1'b0;
     check_pass = 1'b0;
     case (check_state)
+      CHECK_IDLE: begin
+        if (check_pending && slot_flushed[check_ptr]) begin
+          check_done = 1'b1;
+          check_hit = 1'b0;
+        end
+      end
       CHECK_WAIT: begin
         if (lookup_resp_valid && !lookup_resp_hit) begin
           check_done = 1'b1;

@@ -13,6 +13,10 @@ module rx_ingress
   input  logic         scan_en,
   input  logic         crc_check_enable,
 
+  // flush start from ord_engine
+  input  logic         flush_start_valid,
+  input  logic [9:0]   flush_start_qp,
+
   input  logic         rx_tvalid,
   output logic         rx_tready,
   input  logic [511:0] rx_tdata,
@@ -37,6 +41,7 @@ module rx_ingress
   output logic [63:0]  seg_to,
   output logic [15:0]  seg_length,
   output logic         seg_read_last,
+  output logic         seg_flushed,
 
   // CRC verdict of each segment, in segment order, after its last beat
   output logic         seg_status_valid,
@@ -154,6 +159,38 @@ module rx_ingress
 
   always_ff @(posedge skid_clk) begin
     skid <= incoming;
+  end
+
+  // A beat held here when flush_start_valid names its QP is marked flushed,
+  // and ort_match skips the lookup of a segment whose first beat is marked. A
+  // beat taken on rx_ in the flush_start_valid cycle came after the close and
+  // is not marked.
+  logic held_flushed;
+  logic skid_flushed;
+  logic held_flush_hit;
+  logic skid_flush_hit;
+  logic seg_flush_hit;
+
+  assign held_flush_hit = flush_start_valid && held.qp == flush_start_qp;
+  assign skid_flush_hit = flush_start_valid && skid.qp == flush_start_qp;
+  assign seg_flush_hit = flush_start_valid && seg_qp == flush_start_qp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_flushed <= 1'b0;
+      skid_flushed <= 1'b0;
+    end else begin
+      if (take) begin
+        held_flushed <= skid_valid && (skid_flushed || skid_flush_hit);
+      end else begin
+        held_flushed <= held_flushed || held_flush_hit;
+      end
+      if (accept && !take) begin
+        skid_flushed <= 1'b0;
+      end else begin
+        skid_flushed <= skid_flushed || skid_flush_hit;
+      end
+    end
   end
 
   // CRC over every byte of the FPDU
@@ -285,8 +322,12 @@ module rx_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       seg_valid <= 1'b0;
+      seg_flushed <= 1'b0;
     end else if (advance) begin
       seg_valid <= beat_go && forward;
+      seg_flushed <= held_flushed || held_flush_hit;
+    end else begin
+      seg_flushed <= seg_flushed || seg_flush_hit;
     end
   end
 

@@ -113,11 +113,15 @@ module stage_buf
   hrd_desc_t hrd_spare;
   logic      hrd_take;
 
-  // outstanding descriptors, entry 0 is the oldest
+  // granted descriptors, entry 0 is the oldest
   pending_desc_t desc_queue [DESC_DEPTH];
   pending_desc_t desc_head;
   logic [4:0]    desc_count;
   logic          desc_pop;
+
+  // descriptors taken on hrd_ and not yet completed
+  logic [4:0]    taken_count;
+  logic          head_taken;
 
   // aligned beats
   logic                align_valid;
@@ -408,12 +412,30 @@ module stage_buf
     end
   end
 
-  // outstanding descriptors in issue order
+  // granted descriptors in issue order
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_count <= 5'd0;
     end else begin
       desc_count <= desc_count + {4'd0, grant} - {4'd0, desc_pop};
+    end
+  end
+
+  // A descriptor is outstanding only from the edge that takes it on hrd_, not from its grant,
+  // so the tag compare is gated by head_taken rather than desc_count. The flag is registered
+  // to keep the count compare out of the aligner's drop decision, and desc_pop only selects
+  // the next count because it comes late from the aligner.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_count <= 5'd0;
+      head_taken <= 1'b0;
+    end else begin
+      if (hrd_take && !desc_pop) begin
+        taken_count <= taken_count + 5'd1;
+      end else if (!hrd_take && desc_pop) begin
+        taken_count <= taken_count - 5'd1;
+      end
+      head_taken <= hrd_take || taken_count > 5'd1 || (taken_count == 5'd1 && !desc_pop);
     end
   end
 
@@ -444,7 +466,7 @@ module stage_buf
     .hc_tdata    (hc_tdata),
     .hc_tlast    (hc_tlast),
     .hc_tuser    (hc_tuser),
-    .desc_valid  (desc_count != 5'd0),
+    .desc_valid  (head_taken),
     .desc_tag    (desc_head.tag),
     .desc_shift  (desc_head.shift),
     .desc_skip   (desc_head.skip),

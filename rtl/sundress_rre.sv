@@ -149,6 +149,7 @@ module sundress_rre
   logic [63:0]  seg_to;
   logic [15:0]  seg_length;
   logic         seg_read_last;
+  logic         seg_flushed;
   logic         seg_status_valid;
   logic         seg_status_crc_ok;
 
@@ -233,6 +234,8 @@ module sundress_rre
     .scan_en           (scan_en),
     .req_hold          (req_hold),
     .crc_check_enable  (crc_check_enable),
+    .flush_start_valid (flush_start_valid),
+    .flush_start_qp    (flush_start_qp),
     .rx_tvalid         (rx_tvalid),
     .rx_tready         (rx_tready),
     .rx_tdata          (rx_tdata),
@@ -253,6 +256,7 @@ module sundress_rre
     .seg_to            (seg_to),
     .seg_length        (seg_length),
     .seg_read_last     (seg_read_last),
+    .seg_flushed       (seg_flushed),
     .seg_status_valid  (seg_status_valid),
     .seg_status_crc_ok (seg_status_crc_ok),
     .rx_fpdu_pulse     (rx_fpdu_pulse),
@@ -444,6 +448,7 @@ module sundress_rre
     .seg_to            (seg_to),
     .seg_length        (seg_length),
     .seg_read_last     (seg_read_last),
+    .seg_flushed       (seg_flushed),
     .seg_status_valid  (seg_status_valid),
     .seg_status_crc_ok (seg_status_crc_ok),
     .ort_wr_valid      (ort_wr_valid),

@@ -24,6 +24,16 @@ module tb_sundress_rre;
   localparam int OP_HOSTLAT = 16;
   localparam int OP_PWB = 17;
   localparam int OP_VALID = 18;
+  localparam int OP_GRANT_DUE = 21;
+
+  // completions ahead of their descriptor
+  localparam int OP_HRDHOLD = 19;
+  localparam int OP_EARLY = 20;
+  localparam int EARLY_TIMEOUT = 4000;
+
+  // rule names and close check groups
+  localparam int OP_RULE = 23;
+  localparam int OP_CLOSE_CHECK = 24;
 
   localparam int PROGRAM_SIZE = 8192;
   localparam int POSTS = 4096;
@@ -455,6 +465,15 @@ module tb_sundress_rre;
   bit wait_sq_rel = 1'b0;
   bit wait_ev = 1'b0;
 
+  // rule under test, named in a BENCH FAIL line when its part fails
+  string rule_text = "";
+  int rule_errors = 0;
+
+  // segments whose table check may fall on either side of a close
+  bit close_check_segment [int];
+  bit close_check_bad [1024];
+  int close_check_extra [1024];
+
   // core reset of the bench
   task automatic clear_core_state();
     rx_queue.delete();
@@ -736,6 +755,22 @@ module tb_sundress_rre;
     pl_desc_taken++;
   endtask
 
+  // A segment looked up after the close is bad with event 4, and lookups keep rx_ order.
+  task automatic close_check_verdict(input int index);
+    int qp;
+    qp = int'(field_a(index)[9:0]);
+    if (pl_tuser[0] && !field_flags(index)[1]) begin
+      fail($sformatf("segment TO %h of QP %0d taken before the close passed good, expected bad", field_c(index), qp));
+    end else if (pl_tuser[0] && close_check_bad[qp]) begin
+      fail($sformatf("segment TO %h of QP %0d passed good behind one judged against the closed QP", field_c(index),
+                     qp));
+    end
+    if (!pl_tuser[0]) begin
+      close_check_bad[qp] = 1'b1;
+      if (field_flags(index)[1]) close_check_extra[qp]++;
+    end
+  endtask
+
   task automatic monitor_pl();
     int index;
     int payload;
@@ -786,7 +821,9 @@ module tb_sundress_rre;
     pl_beat++;
     if (!pl_tlast && pl_beat < beats) return;
 
-    if (pl_tuser[0] != field_flags(index)[1]) begin
+    if (close_check_segment.exists(index)) begin
+      close_check_verdict(index);
+    end else if (pl_tuser[0] != field_flags(index)[1]) begin
       fail($sformatf("segment TO %h good bit %0d, expected %0d", field_c(index), pl_tuser[0],
                      field_flags(index)[1]));
     end
@@ -1098,6 +1135,103 @@ module tb_sundress_rre;
     pwb_in_data <= data;
   endtask
 
+  // completions ahead of their descriptor
+  int hrd_stalled = 0;
+  int early_record = -1;
+  bit early_sent = 1'b0;
+  logic [7:0] early_tag;
+  logic [31:0] early_stag;
+  logic [63:0] early_to;
+  int early_length = 0;
+  int early_events = 0;
+  int early_events_before = 0;
+
+  // Descriptors that hrd_ still takes before hrd_ready is held low, -1 for no hold
+  int hrd_budget = -1;
+
+  task automatic monitor_early();
+    int ulpdu;
+    int payload;
+    int alike;
+    logic [7:0] seen;
+
+    if (hrd_valid && hrd_ready && hrd_budget > 0) hrd_budget--;
+    hrd_stalled = hrd_valid && !hrd_ready ? hrd_stalled + 1 : 0;
+    if (ev_valid && ev_ready && ev_data[31:28] == 4'd6) early_events++;
+
+    // An FPDU whose payload is mostly the early packet's bytes has sent that packet.
+    if (!(early_sent && tx_tvalid && tx_tready && tx_tlast)) return;
+    ulpdu = int'({tx_packet_data[0][7:0], tx_packet_data[0][15:8]});
+    payload = ulpdu - 14;
+    if (payload <= 0 || payload > early_length || 16 + payload > 64 * 64) return;
+    alike = 0;
+    for (int i = 0; i < payload; i++) begin
+      seen = tx_packet_data[(16 + i) / 64][8 * ((16 + i) % 64) +: 8];
+      if (seen == mem_byte(early_stag, early_to + 64'(i))) alike++;
+    end
+    if (2 * alike > payload) begin
+      fail($sformatf("FPDU on QP %0d carries the completion with tag %h that came before its descriptor was taken on hrd_",
+                     tx_packet_qp, early_tag));
+    end
+  endtask
+
+  task automatic hold_hrd_ready();
+    if (hrd_budget == 0) hrd_ready_q <= 1'b0;
+  endtask
+
+  // The early packet has the length and address of the descriptor waiting on hrd_ but data
+  // of its own. With flags bit 1 it goes after every completion owed, else ahead of them.
+  task automatic send_early();
+    host_job_t job;
+    bit after_owed;
+    if (early_record < 0 || !rst_n) return;
+    if (hrd_budget != 0 || hrd_stalled < int'(field_d(early_record))) return;
+    if (hc_valid_q || hc_beat != 0) return;
+    after_owed = field_flags(early_record)[1];
+    if (after_owed ? host_jobs.size() != 0 : host_jobs.size() == 0) return;
+    job.tag = hrd_data[127:120];
+    job.stag = field_b(early_record);
+    job.to = hrd_data[63:0];
+    job.length = 32'(hrd_data[111:96]);
+    job.due = 64'(cycle);
+    host_jobs.push_front(job);
+    early_tag = job.tag;
+    early_stag = job.stag;
+    early_to = job.to;
+    early_length = int'(job.length);
+    early_events_before = early_events;
+    early_sent = 1'b1;
+    early_record = -1;
+  endtask
+
+  task automatic early_record_run(input int index);
+    int count = 0;
+    if (!field_flags(index)[0]) begin
+      early_sent = 1'b0;
+      early_record = index;
+      while (early_record >= 0) begin
+        @(posedge clk);
+        count++;
+        if (count > EARLY_TIMEOUT) begin
+          fail("no descriptor held on hrd_ for an early completion");
+          finish_run();
+        end
+      end
+      return;
+    end
+
+    if (!early_sent) return;
+    foreach (host_jobs[i]) begin
+      if (host_jobs[i].stag == early_stag && host_jobs[i].to == early_to) begin
+        fail($sformatf("completion with tag %h ahead of its descriptor was not taken whole on hc_", early_tag));
+      end
+    end
+    if (early_events == early_events_before) begin
+      fail($sformatf("completion with tag %h came before its descriptor was taken on hrd_ and gave no event 6",
+                     early_tag));
+    end
+  endtask
+
   // Monitors see the values before the edge, then every partner drives its next values.
   always @(posedge clk) begin
     cycle++;
@@ -1111,13 +1245,16 @@ module tb_sundress_rre;
       monitor_pl();
       monitor_sq_rel();
       monitor_ev();
+      monitor_early();
     end
     monitor_pwb();
     check_staging_room();
     drive_rx();
     drive_sq();
+    send_early();
     drive_hc();
     drive_ready();
+    hold_hrd_ready();
     drive_pwb();
   end
 
@@ -1185,6 +1322,13 @@ module tb_sundress_rre;
 
     write = field_op(index) == OP_REGW;
     address = field_a(index)[7:0];
+
+    // A raised ORD can grant a waiting post before reg_ack, so the higher of the two limits
+    // holds while the write is in progress
+    if (write && address == REG_QP_CONFIG && !field_flags(index)[0] && field_b(index)[31]) begin
+      if (int'(field_b(index)[4:0]) > ord_limit[qp_index]) ord_limit[qp_index] = int'(field_b(index)[4:0]);
+    end
+
     reg_access(write, address, field_b(index), data, error, acknowledged);
     registers_checked++;
     if (!acknowledged) return;
@@ -1207,6 +1351,22 @@ module tb_sundress_rre;
           if (post_qp[post] == qp_index && post_state[post] == POST_GRANTED) post_state[post] = POST_CLOSED;
         end
       end
+    end
+  endtask
+
+  // waiting post after a QP_CONFIG write
+  task automatic grant_due_record(input int index);
+    int qp;
+    int count = 0;
+    qp = int'(field_a(index)[9:0]);
+    while (answer_expect[qp].size() > 0) begin
+      if (count == int'(field_b(index))) begin
+        fail($sformatf("QP %0d has %0d reads granted under ORD %0d, but its waiting post is not granted %0d cycles after the QP_CONFIG write",
+                       qp, granted_out[qp], ord_limit[qp], count));
+        return;
+      end
+      @(posedge clk);
+      count++;
     end
   endtask
 
@@ -1298,7 +1458,54 @@ module tb_sundress_rre;
     end
   endtask
 
+  task automatic close_rule();
+    if (rule_text != "" && errors > rule_errors) begin
+      $display("BENCH FAIL %s (%0d errors)", rule_text, errors - rule_errors);
+    end
+    rule_text = "";
+  endtask
+
+  task automatic rule_record(input int index);
+    close_rule();
+    rule_errors = errors;
+    for (int i = 0; i < int'(field_b(index)); i++) begin
+      rule_text = $sformatf("%s%c", rule_text, program_text[index + 1 + i / 64][8 * (i % 64) +: 8]);
+    end
+  endtask
+
+  // The first record of a group marks the segments that follow it. The last one checks
+  // that every extra bad verdict came with one of the optional events 4 and drops the rest.
+  task automatic close_check_record(input int index);
+    int qp;
+    int left = 0;
+    logic [31:0] word;
+    qp = int'(field_a(index)[9:0]);
+    if (field_b(index) != 0) begin
+      close_check_bad[qp] = 1'b0;
+      close_check_extra[qp] = 0;
+      for (int i = 1; i <= int'(field_b(index)); i++) begin
+        if (field_op(index + i) != OP_RXSEG || field_a(index + i)[9:0] != 10'(qp)) begin
+          fail($sformatf("bad record %0d after a close check group", index + i));
+        end
+        close_check_segment[index + i] = 1'b1;
+      end
+      return;
+    end
+    word = {4'd4, 10'(qp), 18'd0};
+    for (int i = event_expect.size() - 1; i >= 0; i--) begin
+      if (field_flags(event_expect[i])[0] && field_b(event_expect[i]) == word) begin
+        event_expect.delete(i);
+        left++;
+      end
+    end
+    if (int'(field_d(index)) - left != close_check_extra[qp]) begin
+      fail($sformatf("QP %0d passed %0d more segments bad than the model, but raised %0d more events 4", qp,
+                     close_check_extra[qp], int'(field_d(index)) - left));
+    end
+  endtask
+
   task automatic finish_run();
+    close_rule();
     $display("checked: %0d FPDUs, %0d descriptors, %0d segments, %0d answers, %0d events, %0d register accesses, %0d pass-through beats",
              fpdus_checked, descriptors_checked, segments_checked, answers_checked, events_checked,
              registers_checked, pwb_beats);
@@ -1452,6 +1659,14 @@ module tb_sundress_rre;
         OP_HOSTLAT: host_latency = int'(field_b(index));
         OP_PWB: pwb_percent = int'(field_a(index));
         OP_VALID: check_valid(int'(field_a(index)), field_flags(index)[0]);
+        OP_HRDHOLD: hrd_budget = field_flags(index)[0] ? -1 : int'(field_a(index));
+        OP_EARLY: early_record_run(index);
+        OP_GRANT_DUE: grant_due_record(index);
+        OP_RULE: begin
+          rule_record(index);
+          pc += (int'(field_b(index)) + 63) / 64;
+        end
+        OP_CLOSE_CHECK: close_check_record(index);
         default: begin
           fail($sformatf("bad record %0d in %s", index, path));
           finish_run();
@@ -1470,6 +1685,7 @@ module tb_sundress_rre;
     #(period_ns * MAX_CYCLES);
     $display("watchdog: run %s still busy after %0d cycles", test_name, MAX_CYCLES);
     report_pending();
+    close_rule();
     $display("BENCH FAIL");
     $finish;
   end

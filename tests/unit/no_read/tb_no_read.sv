@@ -69,6 +69,7 @@ module tb_no_read;
   logic [63:0]  seg_to = '0;
   logic [15:0]  seg_length = '0;
   logic         seg_read_last = 1'b0;
+  logic         seg_flushed = 1'b0;
   logic         seg_status_valid = 1'b0;
   logic         seg_status_crc_ok = 1'b0;
   logic         pl_desc_valid;

@@ -42,6 +42,7 @@ module rx_tb;
   logic [63:0]  seg_to;
   logic [15:0]  seg_length;
   logic         seg_read_last;
+  logic         seg_flushed;
   logic         seg_status_valid;
   logic         seg_status_crc_ok;
   logic         rx_fpdu_pulse;
@@ -85,6 +86,8 @@ module rx_tb;
     .init_busy         (init_busy),
     .scan_en           (1'b0),
     .crc_check_enable  (crc_check_enable),
+    .flush_start_valid (flush_start_valid),
+    .flush_start_qp    (flush_start_qp),
     .rx_tvalid         (rx_tvalid),
     .rx_tready         (rx_tready),
     .rx_tdata          (rx_tdata),
@@ -105,6 +108,7 @@ module rx_tb;
     .seg_to            (seg_to),
     .seg_length        (seg_length),
     .seg_read_last     (seg_read_last),
+    .seg_flushed       (seg_flushed),
     .seg_status_valid  (seg_status_valid),
     .seg_status_crc_ok (seg_status_crc_ok),
     .rx_fpdu_pulse     (rx_fpdu_pulse),
@@ -129,6 +133,7 @@ module rx_tb;
     .seg_to            (seg_to),
     .seg_length        (seg_length),
     .seg_read_last     (seg_read_last),
+    .seg_flushed       (seg_flushed),
     .seg_status_valid  (seg_status_valid),
     .seg_status_crc_ok (seg_status_crc_ok),
     .ort_wr_valid      (ort_wr_valid),
