@@ -434,10 +434,17 @@ QPs may interleave FPDU by FPDU, but never within a packet. ``tx_tvalid`` may
 drop between beats of a packet.
 
 A read counts against its QP's IRD limit from its acceptance until the block
-has taken its last FPDU for sending and processed that completion, which
-happens as that FPDU starts to leave on ``tx_`` and before its last beat. A request arriving within two cycles of that point
-may be accepted or refused with event 2. A peer is at least a network round
-trip away, so it never sees the difference.
+releases it. That happens after the whole completion of its last FPDU has been
+taken on ``hc_``, at least 4 cycles before that FPDU's first beat is offered on
+``tx_``, and earlier while FPDUs ahead of it wait on ``tx_``. With no other
+traffic on ``rx_``, a Read Request whose last beat is taken on ``rx_`` up to 9
+cycles before ``tx_tvalid`` rises for that FPDU is checked against the lowered
+count, and one taken 10 or more cycles before is checked against the old one.
+The release waits behind Read Requests and Read Response segments that reach
+the ordering engine in the same cycles, so requests back to back can hold it
+past that FPDU's first beat. A request that arrives within two cycles of the
+point above, or during such traffic, may be accepted or refused with event 2.
+A peer is at least a network round trip away, so it never sees the difference.
 
 
 Host read descriptors
@@ -497,8 +504,8 @@ also for the tag of a descriptor that is waiting on ``hrd_`` and has not yet
 been taken. A packet whose length differs from
 its descriptor's is outside this specification.
 
-``hc_tready`` is low during core reset and the sweep, and can drop for a cycle
-at any time while the staging memory is busy.
+``hc_tready`` is low during core reset and the sweep, and can drop for up to 11
+cycles in a row while the staging memory is busy.
 
 
 Placement descriptors

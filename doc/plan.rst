@@ -265,7 +265,16 @@ behind it may not be written when it is the last beat of an FPDU and either
 an earlier last beat that went ahead still has its ``fpdu_filled`` pulse held,
 or an older entry is the last beat of an FPDU of the same context. A last beat
 that goes ahead of older entries has its ``fpdu_filled`` pulse held until those
-entries are written. Each bank drives its macro pair from its own registers,
+entries are written.
+
+``hc_tready`` falls while the skid is full and no entry may be written, and for
+the one cycle in which the aligner emits the tail beat of a packet. A full skid
+stays blocked only while the reads stay in the bank of its oldest entry. Only a
+read's last FPDU can have a single beat, and four contexts can offer at most five
+such reads of one bank in a row, so a blocked stretch lasts at most five cycles,
+and a drop is at most two stretches and the tail cycle between them, 11 cycles.
+We have seen 3 in simulation with MULPDU 64 and short reads, and 2 with the
+workload's sizes. Each bank drives its macro pair from its own registers,
 which are placed just north of the pair's pin column (see Floorplan).
 
 .. list-table:: Staging write registers of bank b
