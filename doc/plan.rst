@@ -265,7 +265,8 @@ behind it may not be written when it is the last beat of an FPDU and either
 an earlier last beat that went ahead still has its ``fpdu_filled`` pulse held,
 or an older entry is the last beat of an FPDU of the same context. A last beat
 that goes ahead of older entries has its ``fpdu_filled`` pulse held until those
-entries are written.
+entries are written. Each bank drives its macro pair from its own registers,
+which are placed just north of the pair's pin column (see Floorplan).
 
 ``hc_tready`` falls while the skid is full and no entry may be written, and for
 the one cycle in which the aligner emits the tail beat of a packet. A full skid
@@ -274,8 +275,7 @@ read's last FPDU can have a single beat, and four contexts can offer at most fiv
 such reads of one bank in a row, so a blocked stretch lasts at most five cycles,
 and a drop is at most two stretches and the tail cycle between them, 11 cycles.
 We have seen 3 in simulation with MULPDU 64 and short reads, and 2 with the
-workload's sizes. Each bank drives its macro pair from its own registers,
-which are placed just north of the pair's pin column (see Floorplan).
+workload's sizes.
 
 .. list-table:: Staging write registers of bank b
    :header-rows: 1
