@@ -84,10 +84,10 @@ figure is an estimate.
 | Starting utilization (own check) | 46% | 45.7% | 46.5% in the frozen outline | `rtl_13` |
 | Scan shift through every chain (own check) | every chain | 17 of 17 | not run on the new netlist | |
 | Control outputs known after reset, four-state (own check) | every one | 16 of 16 | 16 of 16 on the RTL | CI |
-| Size | cells at most 314,000 (locked); about 50,000 instances estimated | 157,697 cells after synthesis | 161,016 cells after synthesis | `rtl_13` |
+| Size | cells at most 314,000 (locked); about 50,000 instances estimated | 157,697 cells after synthesis | 159,587 cells after synthesis | `rtl_17` |
 | Die area (frozen outline) | 79,750 to 79,751 um2 | 79,751 um2 | 79,751 um2, fixed in the floorplan | `rtl_13` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | function checks of the merged RTL (`3c62b8c`) |
-| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 98.8%, 97.7% | function checks of the merged RTL (`3c62b8c`) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | function checks of the RTL at `733cd59` |
+| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 98.9%, 97.8% | function checks of the RTL at `733cd59` |
 
 ## State
 
@@ -226,7 +226,12 @@ RTL freeze: the RTL in `rtl/` was frozen at commit `608eb43`
 weaknesses W1 and W2 (commits `dfd6c78` and `55e1912`, reason: the failing
 unit test of W2), the fix of W4 and W6 (commit `e585dc6`, reason: their
 failing unit tests), and the staging write path (commit `5b0e444`, reason:
-the worst setup path of `signoff_3`, reviewed before it landed). A further
+the worst setup path of `signoff_3`, reviewed before it landed), and three
+mends in commit `733cd59` (reason: a testbench case of each that failed before
+the mend): a completion carrying the tag of a descriptor not yet taken on
+`hrd_` is dropped with event 6, a QP_CONFIG write that raises ORD grants the
+waiting post, and a close marks the QP's segments taken on `rx_` that still
+wait for their table check. A further
 RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
