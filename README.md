@@ -55,7 +55,11 @@ routing (`global_route_repair`, commit `c1ee1ad`, `runs/closure_run_g.rst`).
 The tree stage repeated `cts_16` exactly (`cts_17`). Its global route showed
 that the branch trim made in the database (`116756b`) mistimed its later
 rounds, and the trim now routes the changed nets between rounds (commit
-`009cfc9`, `grt_14`). The earlier runs
+`009cfc9`, `grt_14`). Commit `733cd59` then mended three RTL faults, each
+found by a testbench case, and the flow, the shift constraints and the repair
+on the global route changed with them (`runs/closure_run_h.rst`). The new
+netlist (`rtl_17`) is laid out from synthesis, so every layout figure below
+from an earlier run is of the RTL before that commit. The earlier runs
 of this round are in `runs/closure_run_a.rst`, `runs/closure_run_b.rst`,
 `runs/closure_run_c.rst` and `runs/clock_feed.rst`. SRAM timing rests on the
 kit's typical-only fakeram views, derated 10%, so every timing, power and IR
@@ -103,6 +107,15 @@ Closed:
   reopened with the last beat of a segment held on `pl_`), with mutants and
   coverage in CI. The two mutant survivors of the first draw are proved
   equivalent by SymbiYosys (`make formal`, `runs/mutants.rst`).
+- Three RTL faults are mended in `733cd59`, each with a testbench case that
+  failed before and passes after (`runs/closure_run_h.rst`): a completion
+  with the tag of a descriptor still waiting on `hrd_` is dropped with event
+  6 (`errors`), a QP_CONFIG write that raises ORD grants the waiting post
+  (`ordering`), and a close marks the QP's segments taken on `rx_` that wait
+  for their table check, so the reopened QP never checks them (`reopen`).
+- The tree stage's hold report and last legalization see every hold check
+  again (`e670759`); the records of the runs whose figure covered only
+  scan-in, port and macro pins say so.
 - Review weaknesses W1, W2, W4 and W6 are fixed in the RTL
   (`runs/rtl_late_completion.rst`, `runs/rtl_w4_w6.rst`). Their unit tests
   pass, and CI lists no miss.
@@ -149,8 +162,10 @@ Closed:
   intermittent fault of the check, seen once. At `f4ef877`, `e6f9c78`,
   `f7066ed` (flow `116756b`), `de8b223`, `6ecb0dc` and `85affa6` (flow
   `009cfc9`) it gave 10 passed, 0 failed, the last three on a new machine.
-  Later commits change only documents and records, and the document check
-  passes on them.
+  At `a552cbb` (the RTL mends) it gave 9 passed, 1 failed: sign-off's early
+  run in the flow check found that the first shift constraints of `scan_en`
+  left its paths into the `reg_clk` chain without a bound. With the bound of
+  `f52d836` the early run gives the `sdc` item as open (see Open).
 
 Open (each with its figure in `signoff/pending`):
 - No whole `signoff run` has been made since `signoff_3`, so every routed
@@ -169,7 +184,10 @@ Open (each with its figure in `signoff/pending`):
   current flow's global route (`grt_14`: WNS -201.2 ps, TNS -109.7 ns, hold
   -25.9 ps, no overflow) the stage stopped after 34 minutes with
   `GRT-0228` (an edge usage of 65,535 in the incremental route during setup
-  repair, cause not found, `grt_rep_1`), so it has no figure yet, and
+  repair, `grt_rep_1`). The stage had opened an incremental global route
+  around repairs that open one of their own, and now wraps only the
+  legalizations (`da417a2`), which has not yet run, so the stage has no
+  figure yet, and
   `grt_14` is 56 ps worse than `grt_12` because the trim
   brings every branch up to the latest one (mean insertion about 35 ps
   higher).
@@ -212,6 +230,17 @@ Open (each with its figure in `signoff/pending`):
   the three changes did it has not been separated.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size`).
+- In shift mode `scan_en` is timed with its 5 ns budget, and its paths into
+  the `reg_clk` chain cross from `clk`. No bound of one core period can hold a
+  path that starts 5 ns late, so they are bounded at the 10 ns shift period,
+  beyond the locked `max_delay_ns` of 1.185 ns (`sundress_rre:sdc:limits/shift`
+  and its early row in `signoff/pending`), and their hold is not timed.
+- The bound of 11 cycles on a drop of `hc_tready` in `doc/interface.rst`
+  rests on reasoning over the staging skid, not on a proof; 3 cycles have
+  been seen in simulation.
+- A Read Request taken on `rx_` before a close and processed after the
+  reopen is judged against the reopened QP, as the receive stream rule
+  allows, so it can be answered on the new connection.
 - Review weaknesses W3 and W5 are rules for software
   (`doc/design_review.rst`). The control survivor that the staging change
   brought is killed by the `responder` unit test but not by the top-level
