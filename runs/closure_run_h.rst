@@ -51,6 +51,23 @@ The added logic is seven flags with a 10-bit compare each, a 5-bit count and a
 grant leg beside the post's own in the QP-state loop, so most of the 1,429
 fewer cells come from the mapping, not from the change.
 
+Placement repair of ``rtl_17`` took 143 minutes and ended at WNS -36.5 ps,
+TNS -4.75 ns and hold +12.1 ps, against -4.3 ps, -43 ps and +12.3 ps for
+``rtl_16``. The ten worst paths all run through the QP-state loop of
+``ord_engine``, from the word register into a write buffer's data::
+
+    Startpoint: u_ord_engine.word[17]$_DFF_P_
+    Endpoint: u_ord_engine.wb_data[1][419]$_DFFE_PP_
+      1145.9   data arrival time
+      1109.4   data required time
+       -36.5   slack (VIOLATED)
+
+Bit 17 of the word is in match_ptr, so the path is the segment lookup's
+update, and the new grant leg of the QP_CONFIG event sits in the same
+next-word select. Which part of the loop grew has not been found. The loop
+has no second cycle to spare, so a mend would move the grant out of the
+loop, for example into a follow-up event after the write.
+
 Tree stage hold report
 ----------------------
 
@@ -107,7 +124,8 @@ stage does. The stage has not run yet with this change.
 Not run
 -------
 
-The tree stage, global route and the repair on it of the ``rtl_17`` netlist,
+The tree stage of the ``rtl_17`` netlist (running at the time of this record),
+its global route and the repair on it,
 detailed routing, the whole ``signoff run``, the scan shift simulation and the
 own checks on a routed database. The same nesting of an incremental global
 route around the repairs is in ``flow/route_repair.tcl`` and

@@ -116,4 +116,4 @@ grt_13,RTL 5b0e444 flow c1ee1ad,global route stage of cts_17 (no overflow after 
 grt_repair_probe,RTL 5b0e444 flow 116756b,repair on the global route's parasitics of grt_probe (repair_design then one setup call) and incremental route (probe),,30721,345.87 x 230.58,46.5,-117.4,-145607,-86.6,,,,78,closure_run_g.rst
 grt_14,RTL 5b0e444 flow 009cfc9,global route stage of cts_17 with the trim's changed nets routed between rounds (no overflow after 11 extra iterations),,30721,345.87 x 230.58,46.5,-201.2,-109737,-25.9,0,,,19.0,closure_run_g.rst
 grt_rep_1,RTL 5b0e444 flow 009cfc9,global_route_repair stage on grt_14 (stopped with GRT-0228 in setup repair after repair_design's 2395 buffers),,30721,345.87 x 230.58,46.5,-261.6,-170539,,,,,33.8,closure_run_g.rst
-rtl_17,RTL 733cd59 flow da417a2,synthesis of the three RTL mends,159587,30734,345.87 x 230.58,,,,,,,,10.3,closure_run_h.rst
+rtl_17,RTL 733cd59 flow da417a2,flow of the three RTL mends from synthesis through placement repair,159587,30734,345.87 x 230.58,46.5,-36.5,-4751,12.1,,,,186,closure_run_h.rst

@@ -59,7 +59,10 @@ rounds, and the trim now routes the changed nets between rounds (commit
 found by a testbench case, and the flow, the shift constraints and the repair
 on the global route changed with them (`runs/closure_run_h.rst`). The new
 netlist (`rtl_17`) is laid out from synthesis, so every layout figure below
-from an earlier run is of the RTL before that commit. The earlier runs
+from an earlier run is of the RTL before that commit. Its placement repair
+ended at WNS -36.5 ps (TNS -4.75 ns, hold +12.1 ps) against -4.3 ps for
+`rtl_16`, with the worst paths in the QP-state loop of `ord_engine`, where the
+grant of a raised ORD now sits. The earlier runs
 of this round are in `runs/closure_run_a.rst`, `runs/closure_run_b.rst`,
 `runs/closure_run_c.rst` and `runs/clock_feed.rst`. SRAM timing rests on the
 kit's typical-only fakeram views, derated 10%, so every timing, power and IR
@@ -165,7 +168,9 @@ Closed:
   At `a552cbb` (the RTL mends) it gave 9 passed, 1 failed: sign-off's early
   run in the flow check found that the first shift constraints of `scan_en`
   left its paths into the `reg_clk` chain without a bound. With the bound of
-  `f52d836` the early run gives the `sdc` item as open (see Open).
+  `f52d836` the early run gives the `sdc` item as open (see Open), and CI at
+  `64a052a` gave 10 passed, 0 failed. Later commits change only documents and
+  records, and the document check passes on them.
 
 Open (each with its figure in `signoff/pending`):
 - No whole `signoff run` has been made since `signoff_3`, so every routed
