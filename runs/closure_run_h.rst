@@ -83,7 +83,19 @@ that repair ends.
 
 ``cts_18`` is the tree stage of the ``rtl_16`` netlist with this change, run
 to get the block's hold at the end of the stage. Its placement repair
-repeated ``rtl_16`` exactly (WNS -4.30 ps, TNS -43.43 ps, hold +12.30 ps).
+repeated ``rtl_16`` exactly (WNS -4.30 ps, TNS -43.43 ps, hold +12.30 ps), and
+its repairs inserted the same 5,444 and 719 hold cells and ended at the same
+setup as ``cts_17`` (-43.41 ps, -1.51 ns), in 221 minutes. With every hold
+check in the report, the worst hold at the end of the stage is -0.7 ps at FF,
+into the address of a staging macro::
+
+    Startpoint: u_stage_buf.bank_addr[0][2]$_DFFE_PP_
+    Endpoint: u_stage_buf.u_stage_even_high.u_macro
+         -0.7   slack (VIOLATED)
+
+The next endpoints are aligner registers at +0.2 and +2.7 ps, so the block's
+hold at the tree stage was within a picosecond of met, and the +4.8 ps of
+``cts_17`` was near it.
 
 ``scan_en`` in shift mode
 -------------------------

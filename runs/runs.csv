@@ -117,3 +117,4 @@ grt_repair_probe,RTL 5b0e444 flow 116756b,repair on the global route's parasitic
 grt_14,RTL 5b0e444 flow 009cfc9,global route stage of cts_17 with the trim's changed nets routed between rounds (no overflow after 11 extra iterations),,30721,345.87 x 230.58,46.5,-201.2,-109737,-25.9,0,,,19.0,closure_run_g.rst
 grt_rep_1,RTL 5b0e444 flow 009cfc9,global_route_repair stage on grt_14 (stopped with GRT-0228 in setup repair after repair_design's 2395 buffers),,30721,345.87 x 230.58,46.5,-261.6,-170539,,,,,33.8,closure_run_g.rst
 rtl_17,RTL 733cd59 flow da417a2,flow of the three RTL mends from synthesis through placement repair,159587,30734,345.87 x 230.58,46.5,-36.5,-4751,12.1,,,,186,closure_run_h.rst
+cts_18,RTL 5b0e444 flow e670759,tree stage of rtl_16 with every hold check back before the last legalization and the report (5444 and 719 hold cells as cts_17),,30721,345.87 x 230.58,46.5,-43.4,-1514,-0.7,,,,220.8,closure_run_h.rst
