@@ -118,7 +118,8 @@ Closed:
   for their table check, so the reopened QP never checks them (`reopen`).
 - The tree stage's hold report and last legalization see every hold check
   again (`e670759`); the records of the runs whose figure covered only
-  scan-in, port and macro pins say so.
+  scan-in, port and macro pins say so. On the `rtl_16` netlist the stage then
+  ends at hold -0.7 ps at FF, into a staging macro's address (`cts_18`).
 - Review weaknesses W1, W2, W4 and W6 are fixed in the RTL
   (`runs/rtl_late_completion.rst`, `runs/rtl_w4_w6.rst`). Their unit tests
   pass, and CI lists no miss.
