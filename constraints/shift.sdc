@@ -36,6 +36,18 @@ set_input_delay {*}$on_reg_clk -min 0 $reg_clk_inputs
 set_output_delay {*}$on_reg_clk -max 5000 $reg_clk_outputs
 set_output_delay {*}$on_reg_clk -min 0 $reg_clk_outputs
 
+# scan_en on both clocks
+# It also reaches the SE pins and clock gate test enables of the reg_clk chain, so the
+# tester's budget is given against reg_clk as well
+set_input_delay {*}$on_reg_clk -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$on_reg_clk -min 0 -add_delay [get_ports scan_en]
+# The tester times scan_en against the clock of each chain it shifts, so each endpoint
+# is timed, setup and hold, against the delay on its own clock. The delay on clk paired
+# with the reg_clk registers describes no path, so that pairing alone is cut.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# The same for the delay on reg_clk paired with the clk registers
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # Crossings
 # The chains never mix clocks, so only functional crossings remain, bounded as in functional mode
 set_max_delay 1185 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -45,8 +57,3 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 1185 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# scan_en also reaches the SE pins and clock gates of the reg_clk chain. Those paths
-# cross from clk, where the 1.185 ns bound above is shorter than the 5 ns the tester
-# takes outside, so they are bounded by the shift period, which leaves 5 ns inside as
-# on clk. Their hold falls under the crossing's false path.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]

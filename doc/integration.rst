@@ -257,9 +257,10 @@ Test          ``scan_in[16]``, ``scan_out[16]``      ``reg_clk`` 650 ps 650 ps
 Shift mode    every port                             both        5 ns   5 ns
 ============= ====================================== =========== ====== ======
 
-``scan_en`` is timed in shift mode only, against the shift mode budget on
-``clk``. Its paths into the ``reg_clk`` chain cross clocks and are bounded at
-the 10 ns shift period from ``clk``, with no hold check. ``test_mode`` is
+``scan_en`` is timed in shift mode only, with the shift mode budget given
+against the clock of each register and clock gate that it reaches, ``clk`` for
+the sixteen core chains and ``reg_clk`` for the register port's chain, so its
+setup and hold are checked on both clocks. ``test_mode`` is
 static in both modes. The resets take no input delay. Inside, each is bounded at one core period
 (1.185 ns) from its pin to its synchronizer. What these budgets leave inside
 the block is derived in the Sundress-RRE specification, section Timing budgets.

@@ -409,7 +409,10 @@ event 3, 4 or 5 is left open, and the testbench accepts either.
 FPDUs are handled in ``rx_`` order. A Read Request is therefore judged against
 its QP's state and IRD limit when it is processed, behind the response segments
 ahead of it, and that can be long after its ``rx_`` transfer while
-``pl_tready`` is low.
+``pl_tready`` is low. A close of the QP in that time still acts first: a Read
+Request taken on ``rx_`` before ``reg_req`` of a close and not processed when
+the close takes effect is dropped with event 7, also when the QP has been
+reopened since (see `Closing a QP and errors`_).
 
 
 Responses
@@ -440,10 +443,14 @@ taken on ``hc_``, at least 4 cycles before that FPDU's first beat is offered on
 traffic on ``rx_``, a Read Request whose last beat is taken on ``rx_`` up to 9
 cycles before ``tx_tvalid`` rises for that FPDU is checked against the lowered
 count, and one taken 10 or more cycles before is checked against the old one.
-The release waits behind Read Requests and Read Response segments that reach
-the ordering engine in the same cycles, so requests back to back can hold it
-past that FPDU's first beat. A request that arrives within two cycles of the
-point above, or during such traffic, may be accepted or refused with event 2.
+Read Requests and Read Response segments that reach the ordering engine in
+the same cycles go first, so with other traffic the release can come later.
+Once it has waited 8 cycles, ``rx_tready`` is held low until it is made.
+Whatever the traffic, a Read Request whose last beat is taken on ``rx_`` 8 or
+more cycles after the last beat of that FPDU is taken on ``tx_`` is checked
+against the lowered count. A request that arrives within two cycles of the
+idle-traffic point above, or with other traffic between that point and this
+bound, may be accepted or refused with event 2.
 A peer is at least a network round trip away, so it never sees the difference.
 
 
@@ -1102,28 +1109,15 @@ waiting instead of C, it would be answered with kind 3 and the detail would be
 2.
 
 A segment already passed to ``pl_`` when its read is flushed keeps the verdict
-it was given, and its completion on ``pl_`` then changes nothing. This holds
-after a reopen too. The flush counts in late_count the reads whose last
-segment (L set) had already found its read in the table check, good or bad,
-and the block drops the QP's completions on ``pl_`` until the last of those
-has been taken. For example, QP 5 is closed while the last beat of read A
-waits with ``pl_tready`` low, and is reopened. Read B is granted and a fence is
-queried behind it. Taking A's last beat then neither releases the fence nor
-completes B, and B's segments are checked and placed as usual, also when A's
-segment was marked bad.
-
-The other segments of a flushed read are not counted. A segment whose table
-check found the QP closed or in error, or was still under way when the flush
-started, or had not been made when the flush started or a close took effect,
-belongs to a read that the flush has freed. With a good CRC its
-completion changes nothing, also after a reopen. For example, QP 5 is closed
-while read A's only segment waits for its table check. The segment is passed
-marked bad with event 4, and when its last beat is taken after the reopen,
-QP 5 stays open. Any other segment marked bad that is not counted moves the
-reopened QP to error if its last beat is taken after the reopen and after
-every counted one. That is a segment without L whose check failed the compare,
-one with a CRC error, or one whose check found the QP open with no
-outstanding read.
+it was given, and its completion on ``pl_`` then changes nothing, whatever
+that verdict and its CRC. This holds after a reopen too. The flush also counts
+in late_count the reads whose last segment (L set) had already found its read
+in the table check, and the block drops the QP's completions on ``pl_`` until
+the last of those has been taken. For example, QP 5 is closed while the last
+beat of read A waits with ``pl_tready`` low, and is reopened. Read B is granted
+and a fence is queried behind it. Taking A's last beat then neither releases
+the fence nor completes B, and B's segments are checked and placed as usual,
+also when A's segment was marked bad.
 
 A write to QP_CONFIG is ordered against completions on ``pl_`` by when the
 last beat is taken. A completion taken before ``reg_req`` of the write rises is
@@ -1145,20 +1139,35 @@ event 8 is raised before the close takes effect. The close finds QP 5 in error
 and raises no second event 8. After the open, a post on QP 5 is granted with
 kind 0.
 
-A close is ordered against the QP's Read Response segments by their ``rx_``
-transfer. A segment taken on ``rx_`` before ``reg_req`` of the close rises is
-judged against the QP as it stood before the close. If its table check has
-not been made when the close takes effect, it is passed marked bad with event
-4, and with a good CRC its completion changes nothing, also after a reopen.
-This holds as well for the close of a QP in error or already closed. A segment
-taken after ``reg_ack`` of the open is checked against the reopened QP's reads,
-and one taken in between may be judged either way.
+A close is also ordered against the QP's FPDUs by their ``rx_`` transfer.
+Every FPDU of the QP taken on ``rx_`` before ``reg_req`` of the close rises is
+judged against the QP as it stood before the close, however long it waits
+inside the block:
+
+* A Read Request is either processed before ``reg_ack`` of the close, so that
+  inbound_count shows it, or dropped with event 7. It is never answered on,
+  nor counted against, a reopened QP.
+* A Read Response segment whose table check has not been made when the close
+  takes effect is passed marked bad with event 4. Every other segment keeps
+  the verdict of its check.
+* The completion on ``pl_`` of any such segment that is processed after the
+  close changes nothing, whatever its verdict and CRC, also after a reopen.
+
+This holds as well for the close of a QP in error or already closed. An FPDU
+taken after ``reg_ack`` of the open is judged against the reopened QP, and one
+taken in between may be judged either way.
 
 For example, QP 45 at ORD 4 has read A granted and ``pl_tready`` is low. Six
-one-beat segments of A are taken on ``rx_``, QP 45 is closed and reopened, and
-read B is granted. Every segment of A whose check had not been made at the
-close is passed marked bad with event 4, QP 45 stays open, and B's segment is
-placed good and completes B.
+one-beat segments of A are taken on ``rx_``, the third with a CRC error, and
+QP 45 is closed and reopened. Read B is granted and B's segment is taken on
+``rx_``. The segments of A whose check had not been made at the close are
+passed marked bad with event 4, and A's third segment is passed bad with event
+1. When ``pl_tready`` rises, QP 45 stays open and B's segment is placed good
+and completes B. The same holds when A's third segment failed its TO compare
+before the close, or when QP 45 had no read and the segment found none. A Read
+Request on QP 50 taken on ``rx_`` behind A's segments, before QP 50 is closed
+and reopened, is dropped with event 7 when its turn comes, and the reopened
+QP's first Read Request is accepted.
 
 A segment of the old read that is taken on ``rx_`` after the close is checked
 against the reopened QP's reads like any other segment. It fails the
@@ -1174,8 +1183,10 @@ A flush starts when the close of an open QP takes effect, or when the
 completion of a bad segment is processed, which can be some cycles after its
 last beat is taken. A segment of the QP whose table check is under way at that
 point, or that has been taken on ``rx_`` and waits for its check, is passed
-marked bad with event 4. Segments checked before that
-point keep their verdict.
+marked bad with event 4. Segments checked before that point keep their
+verdict. The completions of all these segments change nothing, and a Read
+Request of the QP taken on ``rx_`` before that point and not yet processed is
+dropped with event 7.
 
 Read Requests already accepted on a closed QP are still answered, and its
 inbound_count keeps falling as they are sent. The QP must not be reopened, nor

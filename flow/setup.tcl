@@ -47,11 +47,17 @@ proc timing_setup {} {
 
   # The flow leaves scan_en free so that its tree is buffered and shift paths get hold
   # repair. Its paths to every SE pin and clock gate test enable are timed in shift
-  # mode, with the 5 ns scan budget at the 10 ns shift clock, so only their setup is cut
-  # here rather than held to the core period. Their hold does not depend on the period
-  # and is repaired with the rest.
+  # mode, with the 5 ns scan budget at the 10 ns shift clock and against the clock of
+  # each endpoint, so only their setup is cut here rather than held to the core period.
+  # Their hold does not depend on the period and is repaired with the rest.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  # The reg_clk chain's hold, as shift times it, needs the delay on reg_clk as well
+  set_input_delay -clock reg_clk -min 0 -add_delay [get_ports scan_en]
+  # The delay on clk paired with the reg_clk registers describes no path, as in shift
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  # The same for the delay on reg_clk paired with the clk registers
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
   # Slew repair alone strings high-fanout nets into long chains, so fanout is capped
   set_max_fanout 32 [current_design]

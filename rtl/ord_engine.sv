@@ -17,6 +17,8 @@ module ord_engine
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  req_msn,
   /* verilator lint_on UNUSEDSIGNAL */
+  // taken on rx_ before a close or flush of its QP
+  input  logic        req_flushed,
   output logic        accept_valid,
   output irq_entry_t  accept_entry,
   // rx_ingress drops rx_tready while this is high
@@ -60,6 +62,8 @@ module ord_engine
   input  logic [9:0]  done_qp,
   input  logic        done_read_last,
   input  logic        done_good,
+  // segment taken on rx_ before a close or flush of its QP
+  input  logic        done_stale,
 
   // flush start, one cycle after the event that starts it, and after every close
   output logic        flush_start_valid,
@@ -88,6 +92,7 @@ module ord_engine
   localparam int HOLD_LEVEL = 1;
   localparam int SENT_DEPTH = 16;
   localparam int SENT_URGENT = 4;
+  localparam int SENT_AGE_LIMIT = 8;
   localparam int REL_DEPTH = 4;
 
   typedef enum logic [2:0] {
@@ -129,6 +134,21 @@ module ord_engine
     end
   end
 
+  // Age of the oldest sent event. Requests, lookups and response lasts can take
+  // the slot in every cycle, so an old one becomes urgent and holds rx_.
+  logic [3:0] sent_age;
+  logic       sent_old;
+
+  assign sent_old = sent_age >= 4'(SENT_AGE_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (rst || sent_count == 5'd0 || sent_take) begin
+      sent_age <= '0;
+    end else if (!sent_old) begin
+      sent_age <= sent_age + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < SENT_DEPTH; index++) begin
       if (sent_take && index < SENT_DEPTH - 1) begin
@@ -150,6 +170,7 @@ module ord_engine
   logic [9:0] done_hold_qp;
   logic       done_hold_last;
   logic       done_hold_good;
+  logic       done_hold_stale;
   logic       done_take;
 
   logic       sq_pending;
@@ -217,6 +238,7 @@ module ord_engine
       done_hold_qp <= done_qp;
       done_hold_last <= done_read_last;
       done_hold_good <= done_good;
+      done_hold_stale <= done_stale;
     end
     if (sq_req_ready) begin
       sq_hold_op <= sq_req_op;
@@ -287,6 +309,7 @@ module ord_engine
   logic [9:0]          s_qp;
   logic                s_flag;
   logic                s_good;
+  logic                s_stale;
   logic [7:0]          s_entry;
   logic                s_open;
   logic [9:0]          s_limits;
@@ -304,6 +327,7 @@ module ord_engine
   logic [9:0]          r_qp;
   logic                r_flag;
   logic                r_good;
+  logic                r_stale;
   logic [7:0]          r_entry;
   logic                r_open;
   logic [9:0]          r_limits;
@@ -374,7 +398,7 @@ module ord_engine
   assign flush_busy = flush_active
                       || (s_valid && (s_kind == K_LAST || (s_kind == K_CSR && s_flag)))
                       || (r_valid && (r_kind == K_LAST || (r_kind == K_CSR && r_flag)));
-  assign sent_urgent = sent_count >= 5'(SENT_URGENT);
+  assign sent_urgent = sent_count >= 5'(SENT_URGENT) || sent_old;
 
   // A QP_CONFIG write must not pass a completion whose last beat was taken on
   // pl_ before the write arrived, or a bad one could reach the QP after a
@@ -511,6 +535,7 @@ module ord_engine
       s_limits <= csr_hold_limits;
       s_release <= p_kind == K_LAST || p_kind == K_FLUSH || p_kind == K_POST || p_kind == K_FENCE
                    || (p_kind == K_CSR && csr_hold_write && csr_hold_open);
+      s_stale <= p_kind == K_REQUEST ? req_flushed : done_hold_stale;
       case (p_kind)
         K_LAST: begin
           s_flag <= done_hold_last;
@@ -683,6 +708,7 @@ module ord_engine
       r_qp <= s_qp;
       r_flag <= s_flag;
       r_good <= s_good;
+      r_stale <= s_stale;
       r_entry <= s_entry;
       r_open <= s_open;
       r_limits <= s_limits;
@@ -714,11 +740,13 @@ module ord_engine
   logic       flush_end;
   logic       close_flush;
   logic       qp_live;
+  logic       last_live;
   logic       flush_looked_up;
   logic [7:0] head_next;
   logic [7:0] match_next;
 
   assign qp_live = word.valid && !word.error;
+  assign last_live = qp_live && !r_stale;
   assign close_flush = r_flag && !r_open && word.valid && !word.error;
   assign flush_looked_up = flush_before_match && !(flush_match_valid && word.ort_head == flush_match_ptr);
   assign head_next = ort_next[word.ort_head];
@@ -764,8 +792,10 @@ module ord_engine
 
     if (r_valid) begin
       case (r_kind)
+        // A request taken on rx_ before a close of its QP is dropped as if it met
+        // the closed QP, because the QP may have been reopened since.
         K_REQUEST: begin
-          if (!qp_live) begin
+          if (!qp_live || r_stale) begin
             event_valid = 1'b1;
             event_code = EV_QP_STATE;
           end else if (word.inbound_count >= word.ird_limit) begin
@@ -840,17 +870,18 @@ module ord_engine
         // A read flushed after its last segment was looked up still sends its
         // response last, possibly after a reopen. The flush counts such reads
         // in late_count, and every event of the QP up to the last of them is
-        // dropped here.
+        // dropped here. A stale event, from a segment taken on rx_ before a
+        // flush of its QP started, changes nothing else either.
         K_LAST: begin
           if (word.late_count != 4'd0) begin
             if (r_flag) begin
               next_word.late_count = word.late_count - 4'd1;
             end
-          end else if (qp_live && !r_good) begin
+          end else if (last_live && !r_good) begin
             next_word.error = 1'b1;
             next_word.match_valid = 1'b0;
             flush_start = 1'b1;
-          end else if (qp_live && r_flag && word.list_valid) begin
+          end else if (last_live && r_flag && word.list_valid) begin
             release_entry = 1'b1;
             release_index = word.ort_head;
             if (ort_granted[word.ort_head]) begin
@@ -1126,7 +1157,8 @@ module ord_engine
                   || bank_load[1] + {3'd0, p_bank_select[1]} > 4'(HOLD_LEVEL)
                   || bank_load[2] + {3'd0, p_bank_select[2]} > 4'(HOLD_LEVEL)
                   || bank_load[3] + {3'd0, p_bank_select[3]} > 4'(HOLD_LEVEL)
-                  || sent_count >= 5'd2;
+                  || sent_count >= 5'd2
+                  || sent_old;
       ort_full <= (free_count - {8'd0, alloc} + {8'd0, release_entry}) == 9'd0;
     end
   end

@@ -44,6 +44,7 @@ module ort_match
   output logic [9:0]   done_qp,
   output logic         done_read_last,
   output logic         done_good,
+  output logic         done_stale,
 
   input  logic         flush_start_valid,
   input  logic [9:0]   flush_start_qp,
@@ -584,9 +585,60 @@ module ort_match
     end
   end
 
+  // Stale marks of the dones still owed, oldest first. A segment in a slot
+  // or past it when flush_start_valid names its QP was taken on rx_ before
+  // the flush, so its done must change nothing, also after a reopen. Credits
+  // keep at most two dones owed between retire and ord_engine.
+  logic       mark_push;
+  logic       mark_new;
+  logic [1:0] mark_count;
+  logic [9:0] mark_qp [2];
+  logic [1:0] mark_stale;
+  logic [1:0] mark_hit;
+
+  assign mark_push = retire && head_done;
+  assign mark_new = slot_flushed[retire_ptr] || slot_flush_hit[retire_ptr];
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      mark_hit[index] = flush_start_valid && mark_qp[index] == flush_start_qp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_count <= '0;
+    end else begin
+      mark_count <= mark_count + 2'(mark_push) - 2'(done_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_pop) begin
+      mark_qp[0] <= (mark_count == 2'd2) ? mark_qp[1] : retire_header.qp;
+      mark_stale[0] <= (mark_count == 2'd2) ? mark_stale[1] || mark_hit[1] : mark_new;
+      mark_qp[1] <= retire_header.qp;
+      mark_stale[1] <= mark_new;
+    end else begin
+      if (mark_push && mark_count == 2'd0) begin
+        mark_qp[0] <= retire_header.qp;
+        mark_stale[0] <= mark_new;
+      end else begin
+        mark_stale[0] <= mark_stale[0] || mark_hit[0];
+      end
+      if (mark_push && mark_count == 2'd1) begin
+        mark_qp[1] <= retire_header.qp;
+        mark_stale[1] <= mark_new;
+      end else begin
+        mark_stale[1] <= mark_stale[1] || mark_hit[1];
+      end
+    end
+  end
+
   assign done_valid = done_count != 2'd0;
   assign done_qp = done_slot[0][11:2];
   assign done_read_last = done_slot[0][1];
   assign done_good = done_slot[0][0];
+  assign done_stale = mark_stale[0];
 
 endmodule

@@ -28,6 +28,7 @@ module rx_ingress
   output logic         req_valid,
   output irq_entry_t   req_entry,
   output logic [7:0]   req_msn,
+  output logic         req_flushed,
 
   // Read Response payload, header, pad and CRC stripped
   output logic         seg_valid,
@@ -161,10 +162,10 @@ module rx_ingress
     skid <= incoming;
   end
 
-  // A beat held here when flush_start_valid names its QP is marked flushed,
-  // and ort_match skips the lookup of a segment whose first beat is marked. A
-  // beat taken on rx_ in the flush_start_valid cycle came after the close and
-  // is not marked.
+  // A beat held here when flush_start_valid names its QP is marked flushed.
+  // ort_match skips the lookup of a segment whose first beat is marked, and
+  // ord_engine drops a marked Read Request. A beat taken on rx_ in the
+  // flush_start_valid cycle came after the close and is not marked.
   logic held_flushed;
   logic skid_flushed;
   logic held_flush_hit;
@@ -343,7 +344,9 @@ module rx_ingress
     seg_read_last <= current_read_last;
   end
 
-  // Packet checks, edge 1
+  // Packet checks, edge 1. A request past the input register reaches
+  // ord_engine behind the event that raised flush_start_valid, so it meets the
+  // closed QP and its mark needs no further compare.
 
   logic        check_valid;
   logic [1:0]  check_class;
@@ -352,6 +355,7 @@ module rx_ingress
   logic [16:0] check_end;
   logic [14:0] check_position;
   logic [9:0]  check_qp;
+  logic        check_flushed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -383,6 +387,7 @@ module rx_ingress
     check_end <= current_end;
     check_position <= {beat_index, held.words_m1};
     check_qp <= held.qp;
+    check_flushed <= held_flushed || held_flush_hit;
   end
 
   // Verdict without the CRC, edge 2
@@ -394,6 +399,7 @@ module rx_ingress
   logic [9:0]  verdict_qp;
   irq_entry_t  verdict_entry;
   logic [7:0]  verdict_msn;
+  logic        verdict_flushed;
   logic [14:0] last_word;
   logic        length_ok;
 
@@ -432,6 +438,7 @@ module rx_ingress
     verdict_entry.src_stag <= field32(seg_data, 36);
     verdict_entry.src_to <= field64(seg_data, 40);
     verdict_msn <= seg_data[127:120];
+    verdict_flushed <= check_flushed;
   end
 
   // CRC compare and results, edge 3
@@ -471,6 +478,7 @@ module rx_ingress
   always_ff @(posedge result_clk) begin
     req_entry <= verdict_entry;
     req_msn <= verdict_msn;
+    req_flushed <= verdict_flushed;
     seg_status_crc_ok <= crc_pass && !verdict_malformed;
     ev_data <= {crc_pass ? EV_OPCODE : EV_CRC, verdict_qp, 18'h0};
   end

@@ -134,6 +134,7 @@ module sundress_rre
   logic        req_valid;
   irq_entry_t  req_entry;
   logic [7:0]  req_msn;
+  logic        req_flushed;
   logic        accept_valid;
   irq_entry_t  accept_entry;
 
@@ -169,6 +170,7 @@ module sundress_rre
   logic [9:0]   done_qp;
   logic         done_read_last;
   logic         done_good;
+  logic         done_stale;
   logic         flush_start_valid;
   logic [9:0]   flush_start_qp;
 
@@ -245,6 +247,7 @@ module sundress_rre
     .req_valid         (req_valid),
     .req_entry         (req_entry),
     .req_msn           (req_msn),
+    .req_flushed       (req_flushed),
     .seg_valid         (seg_valid),
     .seg_ready         (seg_ready),
     .seg_first         (seg_first),
@@ -273,6 +276,7 @@ module sundress_rre
     .req_valid          (req_valid),
     .req_entry          (req_entry),
     .req_msn            (req_msn),
+    .req_flushed        (req_flushed),
     .accept_valid       (accept_valid),
     .accept_entry       (accept_entry),
     .sent_valid         (sent_valid),
@@ -303,6 +307,7 @@ module sundress_rre
     .done_qp            (done_qp),
     .done_read_last     (done_read_last),
     .done_good          (done_good),
+    .done_stale         (done_stale),
     .flush_start_valid  (flush_start_valid),
     .flush_start_qp     (flush_start_qp),
     .csr_valid          (csr_qp_valid),
@@ -466,6 +471,7 @@ module sundress_rre
     .done_qp           (done_qp),
     .done_read_last    (done_read_last),
     .done_good         (done_good),
+    .done_stale        (done_stale),
     .flush_start_valid (flush_start_valid),
     .flush_start_qp    (flush_start_qp),
     .pl_desc_valid     (pl_desc_valid),
