@@ -40,13 +40,13 @@ puts "Core reset: [llength $reset_cells] cells moved to the core's centre"
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_electrical
 
 source flow/scan_stitch.tcl
 
 # The chains add long wires to the scan pins and between bands
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # Setup repair on the placed netlist with ideal clocks, so that placed timing is
 # judged on sized gates and buffer trees rather than on unsized repair buffers.

@@ -43,7 +43,7 @@ proc legalize_routed {args} {
 }
 legalize_routed
 
-repair_design
+repair_electrical
 puts "Global route repair: slew and capacitance repaired at [clock format [clock seconds] -format %T]"
 legalize_routed
 repair_timing -setup -repair_tns 50

@@ -42,7 +42,7 @@ puts "Place repair: $output_buffers macro outputs buffered"
 source flow/clock_gate_split.tcl
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # The clock gates hang a level or two above the leaf buffers. On the tree of cts_18 their
 # clock pins were reached 74 ps before the registers (medians 539 and 614 ps), which ideal

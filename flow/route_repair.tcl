@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # Long routed wires break the slew limit first, so slew and capacitance come before
 # the timing repair
 global_route -start_incremental
-repair_design
+repair_electrical
 puts "Route repair: slew and capacitance repaired at [clock format [clock seconds] -format %T]"
 
 # Hold first, with the setup guard off, so that every miss gets its buffers. Setup

@@ -69,6 +69,15 @@ proc timing_setup {} {
   set_dont_use $dont_use
 }
 
+# Electrical repair. repair_design skips the nets that case analysis holds constant,
+# and test_mode holds the reset bypass nets constant in both modes, though they switch
+# on the tester and must meet the slew limit too. The case is lifted for the repair.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Routing layers need the tracks of a floorplan
 proc layer_setup {} {
   global routing_layers
