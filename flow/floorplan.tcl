@@ -3,13 +3,6 @@ source flow/setup.tcl
 read_verilog $build_dir/synth.v
 link_design $design
 
-# Synthesis leaves one tie cell for every constant of a kind, and the resizer does not
-# buffer a tie net, so each load gets a tie cell of its own, placed beside it
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  set tie_cell [get_lib_cells [file dirname $tie]]
-  repair_tie_fanout -separation 0 [get_name [get_property $tie_cell library]]/$tie
-}
-
 # ABC strings high-fanout nets into linear chains of buffers, about 1 ns on the
 # widest ones. They go here, and repair_design builds trees after placement.
 remove_buffers

@@ -13,6 +13,14 @@ source flow/stage_regions.tcl
 global_placement -density $place_density
 fill_stage_fences
 
+# Synthesis leaves one tie cell for every constant of a kind, and the resizer does not
+# buffer a tie net, so each load gets a tie cell of its own, placed beside it. Before
+# placement the loads have no place, and the ties would land on the die edge.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set tie_cell [get_lib_cells [file dirname $tie]]
+  repair_tie_fanout -separation 0 [get_name [get_property $tie_cell library]]/$tie
+}
+
 # Core reset synchronizer at the core's centre. Its output gates the valid and ready of
 # every port on the west and east edges, and placed by the rst_n pin in the south-west
 # corner its buffer tree reached the east ports 50 ps after their budget. The legalizer
