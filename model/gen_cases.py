@@ -17,6 +17,9 @@ HRDHOLD, EARLY = 19, 20
 # The QP's waiting post must be answered within b cycles
 GRANT_DUE = 21
 
+# Read Requests on closed QPs offered on rx_ at one beat a cycle
+FLOOD = 25
+
 # Register word addresses
 REG_ID = 0x00
 REG_CONTROL = 0x01
@@ -163,8 +166,12 @@ class Case:
         return 0x5000_0000 + self.next_stag
 
     def request(self, qp, size, gap=0, hard_latency=False, bad_crc=False, opcode=m.OP_READ_REQUEST,
-                dv=1, qn=1, sink_to=None, src_to=None):
-        sink_stag = self.stag()
+                dv=1, qn=1, sink_to=None, src_to=None, sink_stag=None, after_sent=None, waiting=False):
+        """A Read Request on rx_. With after_sent its last beat is taken that many cycles or
+        more after the last beat of the QP's next FPDU with L on tx_. A waiting request is
+        held behind other FPDUs, and the model judges it only at judge_request."""
+        if sink_stag is None:
+            sink_stag = self.stag()
         src_stag = self.stag()
         if sink_to is None:
             sink_to = self.random.randrange(1 << 40)
@@ -173,24 +180,62 @@ class Case:
         self.msn[qp] = self.msn.get(qp, 0) + 1
         fpdu = m.read_request_fpdu(self.msn[qp], sink_stag, sink_to, size, src_stag, src_to,
                                    opcode=opcode, dv=dv, qn=qn, bad_crc=bad_crc)
-        if bad_crc and self.model.crc_enable:
+        fields = {"flags": (2 if hard_latency else 0) | 4, "a": qp, "b": len(fpdu), "d": gap, "g": src_stag}
+        if after_sent is not None:
+            fields["flags"] |= 8
+            fields["e"] = after_sent
+        self.add(RXRAW, **fields)
+        fields = self.records[-1][1]
+        self.raw(fpdu)
+        request = {"qp": qp, "fields": fields, "position": len(self.records), "bad_crc": bad_crc,
+                   "malformed": opcode != m.OP_READ_REQUEST or dv != 1 or qn != 1,
+                   "flushes": self.model.qps[qp].flushes,
+                   "response": (sink_stag, sink_to, size, src_stag, src_to)}
+        if waiting:
+            return request
+        return self.judge_request(request)
+
+    def judge_request(self, request):
+        """Judges a Read Request and puts its expectations right behind its packet."""
+        qp = request["qp"]
+        later = self.records[request["position"]:]
+        del self.records[request["position"]:]
+        if request["bad_crc"] and self.model.crc_enable:
             self.model.events.append((m.event_word(m.EV_CRC, qp), m.FULL, 0))
             accepted = False
-        elif opcode != m.OP_READ_REQUEST or dv != 1 or qn != 1:
+        elif request["malformed"]:
             self.model.events.append((m.event_word(m.EV_OPCODE, qp), m.FULL, 0))
             accepted = False
         else:
-            accepted = self.model.inbound_request(qp)
-        flags = (1 if accepted else 0) | (2 if hard_latency else 0) | 4
-        self.add(RXRAW, flags=flags, a=qp, b=len(fpdu), d=gap, g=src_stag)
-        self.raw(fpdu)
+            accepted = self.model.inbound_request(qp, request["flushes"])
+        request["fields"]["flags"] |= 1 if accepted else 0
         self.events()
         if accepted:
             self.in_flight[qp] = self.in_flight.get(qp, 0) + 1
-            for fpdu in self.model.response_fpdus(sink_stag, sink_to, size, src_stag, src_to):
+            for fpdu in self.model.response_fpdus(*request["response"]):
                 self.add(TXEXP, flags=1 if fpdu["last"] else 0, a=qp, b=fpdu["stag"], c=fpdu["to"],
                          d=fpdu["length"], e=fpdu["crc"], f=fpdu["src_to"], g=fpdu["src_stag"])
+        self.records += later
         return accepted
+
+    def sent(self, qp):
+        """The QP's accepted requests have been answered on tx_."""
+        for _ in range(self.in_flight.pop(qp, 0)):
+            self.model.response_sent(qp)
+
+    def flood(self, qps, tail):
+        """Read Requests on the closed QPs in turn, offered at one beat a cycle from the cycle after the
+        next host descriptor is taken until tail cycles after the next request with after_sent."""
+        packets = []
+        for qp in qps:
+            assert not self.model.inbound_request(qp)
+            assert self.model.take_events() == [(m.event_word(m.EV_QP_STATE, qp), m.FULL, 0)]
+            packets.append(m.read_request_fpdu(1, 0x0F00_0000 + qp, 0, 64, 0x0E00_0000 + qp, 0))
+        assert len(qps) <= 4
+        packed = sum(qp << (16 * n) for n, qp in enumerate(qps))
+        self.add(FLOOD, a=len(qps), b=m.EV_QP_STATE, c=packed, d=tail)
+        for packet in packets:
+            self.raw(packet)
 
     def raw_packet(self, qp, data, gap=0):
         """A malformed packet, dropped with a bad opcode event."""
@@ -252,6 +297,7 @@ class Case:
             bad_crc = True
         if not bad_crc:
             assert m.parse_fpdu(fpdu)["payload"] == payload
+        flushes = self.model.qps[qp].flushes
         good, read = self.model.response_segment(qp, stag, to, length, last, not bad_crc)
         owner = read.post_id if read is not None and last else 0
         flags = (1 if last else 0) | (2 if good else 0)
@@ -261,14 +307,14 @@ class Case:
         # A held segment is checked now and placed at place_held, when the bench lets its
         # last beat go
         if hold:
-            self.held_segments.append((qp, read if last else None, last, good))
+            self.held_segments.append((qp, read if last else None, last, good, flushes))
             return
         self.model.segment_placed(qp, read if last else None, last, good)
         self.events()
 
     def place_held(self):
-        for qp, read, last, good in self.held_segments:
-            self.model.segment_placed(qp, read, last, good)
+        for qp, read, last, good, flushes in self.held_segments:
+            self.model.segment_placed(qp, read, last, good, flushes)
         self.held_segments = []
         self.events()
 
@@ -573,6 +619,20 @@ def ordering(case):
         case.qp_state(qp)
 
 
+# Closed QPs flooded with Read Requests, on the four banks in turn and on QP 60's bank
+FLOODS = [("on every bank", [200, 201, 202, 203]), ("on QP 60's bank", [204, 208, 212, 216])]
+
+
+def release_under_flood(case, banks, flooded, distance):
+    rule(case, "QP 60: a Read Request taken %d cycles after the read's FPDU left tx_ is checked against "
+               "the lowered IRD count, with requests on closed QPs %s every cycle" % (distance, banks))
+    case.request(60, 300)
+    case.flood(flooded, tail=20)
+    case.sent(60)
+    case.request(60, 100, after_sent=distance)
+    case.idle()
+
+
 def requests(case):
     start(case)
     bank_zero = [0, 4, 8, 12]
@@ -670,6 +730,18 @@ def requests(case):
             case.respond(read)
         case.idle()
         case.mark(False, check_rx=93)
+
+    # R1's FPDU leaves tx_ while Read Requests on closed QPs arrive at one beat a cycle, first
+    # on all four banks in turn and then on QP 60's own bank. The flood starts in the cycle
+    # after R1's host descriptor is taken and goes on past R2, which comes 8 and then 1,000
+    # cycles after R1's FPDU, so R1 must have been released from the IRD count by then.
+    case.add(HOSTLAT, b=20)
+    case.open_qp(60, ird=1, ord_limit=1)
+    for banks, flooded in FLOODS:
+        for distance in (8, 1000):
+            release_under_flood(case, banks, flooded, distance)
+    rule(case)
+    case.add(HOSTLAT, b=64)
 
 
 def staging(case):
@@ -1151,8 +1223,10 @@ def reopen(case):
     case.idle()
     case.qp_state(74)
 
-    # A late middle segment with a CRC error is not counted, so it moves the reopened QP
-    # to error. A second close and open clear it.
+    # A late middle segment with a CRC error was taken on rx_ before the close, so its
+    # completion leaves the reopened QP open. The post behind it is granted and the fence
+    # waits for that read, which never gets a response, until a second close frees the read
+    # and answers the fence.
     case.open_qp(75, ird=2, ord_limit=2)
     old = case.post(75, 300)
     case.idle()
@@ -1169,7 +1243,7 @@ def reopen(case):
     case.qp_state(75)
     case.post(75, 100)
     case.fence(75)
-    case.idle()
+    case.wait(100)
     case.close_qp(75)
     case.open_qp(75, ird=2, ord_limit=2)
     new = case.post(75, 100)
@@ -1178,6 +1252,10 @@ def reopen(case):
     case.idle()
     case.qp_state(75)
     checks_at_close(case)
+    for text, bad_crc, shifted in SPOILT_READS:
+        spoilt_read_at_close(case, text, bad_crc, shifted)
+    no_read_at_close(case)
+    request_at_close(case)
 
 
 # Segments taken on rx_ before a close but not yet looked up
@@ -1192,57 +1270,92 @@ def rule(case, text=""):
         case.raw(data[offset:offset + 64])
 
 
-def send_unchecked(case, read, pieces, checked):
+def send_unchecked(case, read, pieces, checked, bad_crc=()):
     """Sends segments of read on rx_ with the model checking only the first ones.
 
     The others are checked by close_behind after the flush. The bench also accepts a bad
     verdict with event 4 on the first ones, because the ports do not show how far the
-    design has looked up when the close arrives.
+    design has looked up when the close arrives. Pieces are (offset, length, last), and
+    bad_crc lists the pieces sent with a CRC error.
     """
     case.add(CLOSE_CHECK, a=read.qp, b=len(pieces))
-    group = {"qp": read.qp, "checked": checked, "segments": [], "placed": []}
-    for offset, length, last in pieces:
+    group = {"qp": read.qp, "checked": checked, "segments": [], "placed": [], "optional": {4: 0, 5: 0},
+             "flushes": case.model.qps[read.qp].flushes}
+    for number, (offset, length, last) in enumerate(pieces):
         to = read.to + offset
-        fpdu = m.read_response_fpdu(read.stag, to, m.mem_bytes(read.stag, to, length), last)
+        crc_good = number not in bad_crc
+        fpdu = m.read_response_fpdu(read.stag, to, m.mem_bytes(read.stag, to, length), last, not crc_good)
         case.add(RXSEG, flags=1 if last else 0, a=read.qp, b=read.stag, c=to, d=length, e=m.fpdu_crc(fpdu),
                  g=read.post_id)
-        group["segments"].append((case.records[-1][1], read.stag, to, length, last))
+        group["segments"].append((case.records[-1][1], read.stag, to, length, last, crc_good))
     for segment in group["segments"][:checked]:
-        check_waiting(case, group, *segment)
-    case.events()
+        check_waiting(case, group, *segment, before_close=True)
+
+    # The CRC is checked on arrival, also for a segment whose table check comes later
+    for segment in group["segments"][checked:]:
+        case.model.receive_crc(read.qp, segment[-1])
+    group_events(case, group)
     return group
 
 
-def check_waiting(case, group, fields, stag, to, length, last):
+# Kinds of a group segment in RXSEG flags bits 3 to 2
+CHECK_GOOD, CHECK_MISMATCH, CHECK_CRC = 0, 4, 8
+
+
+def check_waiting(case, group, fields, stag, to, length, last, crc_good, before_close=False):
+    """The model's table check of a group segment. A check before the close may fall after
+    it in the design, so a mismatch event there is optional."""
     qp = group["qp"]
-    freed = case.model.freed_check(qp, True)
-    good, read = case.model.response_segment(qp, stag, to, length, last, True)
+    first_event = len(case.model.events)
+    good, read = case.model.response_segment(qp, stag, to, length, last, crc_good,
+                                             crc_checked=not before_close)
     fields["flags"] |= 2 if good else 0
     fields["h"] = read.post_id if read is not None and last else 0
-    group["placed"].append((read if last else None, last, good, freed))
+    if not crc_good:
+        # a spoilt CRC beside a mismatch would leave event 5 open in the group count
+        mismatch = any(word >> 28 == m.EV_MISMATCH for word, _, _ in case.model.events[first_event:])
+        assert not (before_close and mismatch)
+        fields["flags"] |= CHECK_CRC
+    elif not good and before_close:
+        assert read is not None, "a segment checked before the close must find its read"
+        fields["flags"] |= CHECK_MISMATCH
+        events = case.model.events
+        events[first_event:] = [(word, mask, 1) for word, mask, _ in events[first_event:]]
+    group["placed"].append((read if last else None, last, good))
 
 
-def close_behind(case, group):
+def group_events(case, group):
+    """Counts the optional events 4 and 5 of the group's QP for end_group, then queues them."""
+    for word, _, optional in case.model.events:
+        code = word >> 28
+        if optional and code in group["optional"] and (word >> 18) & 0x3FF == group["qp"]:
+            group["optional"][code] += 1
+    case.events()
+
+
+def close_behind(case, group, ird=None, ord_limit=None):
     qp = group["qp"]
     state = case.model.qps[qp]
-    assert case.model.configure(qp, 0, state.ird, state.ord)
+    ird = state.ird if ird is None else ird
+    ord_limit = state.ord if ord_limit is None else ord_limit
+    assert case.model.configure(qp, 0, ird, ord_limit)
     for segment in group["segments"][group["checked"]:]:
         check_waiting(case, group, *segment)
     for _ in range(group["checked"]):
         case.model.events.append((m.event_word(m.EV_NO_READ, qp), m.FULL, 1))
-    case.events()
+    group_events(case, group)
     case.reg_write(REG_QP_INDEX, qp)
-    case.reg_write(REG_QP_CONFIG, (state.ird << 5) | state.ord)
+    case.reg_write(REG_QP_CONFIG, (ird << 5) | ord_limit)
 
 
 def place_group(case, group):
-    for read, last, good, freed in group["placed"]:
-        case.model.segment_placed(group["qp"], read, last, good, freed)
+    for read, last, good in group["placed"]:
+        case.model.segment_placed(group["qp"], read, last, good, group["flushes"])
     case.events()
 
 
 def end_group(case, group):
-    case.add(CLOSE_CHECK, a=group["qp"], d=group["checked"])
+    case.add(CLOSE_CHECK, a=group["qp"], d=group["checked"], e=group["optional"][4], g=group["optional"][5])
 
 
 def next_read(case, qp, length):
@@ -1304,6 +1417,96 @@ def checks_at_close(case):
     end_group(case, group)
     case.qp_state(46)
     next_read(case, 46, 300)
+    rule(case)
+
+
+def read_on_reopened(case, qp):
+    """Opens the QP again, posts read B with a fence behind it and sends B's segment, which
+    waits behind the old ones until pl_tready rises."""
+    case.open_qp(qp, ird=0, ord_limit=4)
+    read = case.post(qp, 300)
+    case.fence(qp)
+    case.segment(qp, read.stag, read.to, 300, True, wait_post=read.post_id, hold=True)
+    case.wait(100)
+    case.ready(PL, 0)
+
+
+# Spoilt segments of read A: the rule's words, the pieces with a CRC error, the piece
+# sent 8 bytes off its TO
+SPOILT_READS = [("the third with a CRC error", [2], None),
+                ("the sixth with a CRC error", [5], None),
+                ("the third 8 bytes off its TO", [], 2)]
+
+
+def spoilt_read_at_close(case, text, bad_crc, shifted):
+    # QP 45 is open at IRD 0 and ORD 4. Read A's six one-beat segments, one of them spoilt,
+    # are taken on rx_ while pl_ is stalled, and QP 45 is closed and opened again before any
+    # of them completes.
+    rule(case, "QP 45: read A's segments taken on rx_ before the close, %s, leave the reopened QP open "
+               "and read B placed good" % text)
+    old = case.post(45, 240)
+    case.idle()
+    case.ready(PL, 100)
+    pieces = [(40 * n + (8 if n == shifted else 0), 40, n == 5) for n in range(6)]
+    group = send_unchecked(case, old, pieces, checked=5, bad_crc=bad_crc)
+    case.wait(150)
+    case.expect_valid(PL, drained=True)
+    close_behind(case, group, ird=0, ord_limit=0)
+    case.qp_state(45)
+    read_on_reopened(case, 45)
+    place_group(case, group)
+    case.place_held()
+    case.idle()
+    end_group(case, group)
+    case.qp_state(45)
+    next_read(case, 45, 200)
+
+
+def no_read_at_close(case):
+    # The same with no read on QP 45, so the segment finds none while the QP is open
+    rule(case, "QP 45: a segment that found no read before the close leaves the reopened QP open "
+               "and read B placed good")
+    case.ready(PL, 100)
+    case.segment(45, 0x4500_0001, 0x2000, 40, False, hold=True)
+    case.wait(150)
+    case.expect_valid(PL, drained=True)
+    case.configure(45, 0, 0, 0)
+    case.qp_state(45)
+    read_on_reopened(case, 45)
+    case.place_held()
+    case.idle()
+    case.qp_state(45)
+    next_read(case, 45, 200)
+
+
+def request_at_close(case):
+    # A Read Request on QP 50 waits behind six segments of read A on QP 45, held by pl_,
+    # while QP 50 is closed and opened again. With five, the block has room to judge the
+    # request before the close, which is allowed but leaves the rule untested.
+    rule(case, "QP 50: a Read Request taken on rx_ before the close is dropped with event 7, "
+               "and the reopened QP's first request is accepted")
+    case.add(HOSTLAT, b=20)
+    case.open_qp(50, ird=1, ord_limit=1)
+    read = case.post(45, 240)
+    case.idle()
+    case.ready(PL, 100)
+    for n in range(6):
+        case.segment(45, read.stag, read.to + 40 * n, 40, n == 5, wait_post=read.post_id, hold=True)
+    old = case.request(50, 300, sink_stag=0x1111, waiting=True)
+    case.wait(100)
+    case.expect_valid(PL, drained=True)
+    case.configure(50, 0, 0, 0)
+    case.qp_state(50)
+    case.open_qp(50, ird=1, ord_limit=1)
+    case.judge_request(old)
+    case.request(50, 200)
+    case.wait(50)
+    case.ready(PL, 0)
+    case.place_held()
+    case.idle()
+    case.qp_state(50)
+    case.qp_state(45)
+    case.add(HOSTLAT, b=64)
     rule(case)
 
 

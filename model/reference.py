@@ -226,6 +226,7 @@ class Qp:
         self.match = 0
         self.fence = None
         self.late = 0
+        self.flushes = 0
 
     def granted(self):
         return sum(1 for read in self.reads if read.granted)
@@ -275,14 +276,18 @@ class Model:
         if valid and others + ird > IRQ_ENTRIES:
             return False
         if valid and not qp.valid:
-            late = qp.late
+            old = qp
             self.qps[number] = Qp()
             qp = self.qps[number]
             qp.valid = True
-            qp.late = late
+            qp.late = old.late
+            qp.flushes = old.flushes
         elif not valid and qp.valid:
             self.flush(number)
             qp.valid = False
+        elif not valid:
+            # A close of a closed QP frees nothing but still acts on the FPDUs taken before it
+            qp.flushes += 1
         qp.ird = ird
         qp.ord = ord_limit
 
@@ -292,9 +297,11 @@ class Model:
         return True
 
     # responder side
-    def inbound_request(self, number):
+    def inbound_request(self, number, flushes=None):
+        """Judges a Read Request. flushes is the QP's count when the request was taken on rx_."""
         qp = self.qps[number]
-        if not qp.valid or qp.error:
+        stale = flushes is not None and flushes != qp.flushes
+        if not qp.valid or qp.error or stale:
             self.events.append((event_word(EV_QP_STATE, number), FULL, 0))
             return False
         if qp.inbound >= qp.ird:
@@ -361,13 +368,23 @@ class Model:
             return qp.reads[qp.match]
         return None
 
-    def response_segment(self, number, stag, to, length, last, crc_good):
-        """Check one inbound Read Response segment; returns (good, read)."""
+    def receive_crc(self, number, crc_good):
+        """CRC check of an FPDU taken on rx_, whatever its QP; returns True when it passes."""
+        if crc_good or not self.crc_enable:
+            return True
+        self.events.append((event_word(EV_CRC, number), FULL, 0))
+        return False
+
+    def response_segment(self, number, stag, to, length, last, crc_good, crc_checked=False):
+        """Check one inbound Read Response segment; returns (good, read).
+
+        With crc_checked, receive_crc has already been called for the segment.
+        """
         qp = self.qps[number]
-        good = True
-        if not crc_good and self.crc_enable:
-            self.events.append((event_word(EV_CRC, number), FULL, 0))
-            good = False
+        if crc_checked:
+            good = crc_good or not self.crc_enable
+        else:
+            good = self.receive_crc(number, crc_good)
         read = self.match_entry(number) if qp.valid and not qp.error else None
         # Beside a CRC error the table check may or may not report.
         optional = 0 if good else 1
@@ -376,10 +393,12 @@ class Model:
             return False, None
         mismatch = stag != read.stag or to != read.next_to or length > read.remaining
         mismatch = mismatch or (last and length != read.remaining)
+        # The table check does not see the CRC, so a segment that passes it moves the
+        # expected TO on even when its CRC fails.
         if mismatch:
             self.events.append((event_word(EV_MISMATCH, number), FULL, optional))
             good = False
-        elif good:
+        else:
             read.next_to += length
             read.remaining -= length
         if last:
@@ -387,24 +406,19 @@ class Model:
             read.last_checked = True
         return good, read
 
-    def freed_check(self, number, crc_good):
-        """True when a table check made now belongs to a read that a flush has freed.
+    def segment_placed(self, number, read, last, good, flushes=None):
+        """pl_ handshake of a segment's last beat; read is the one it completes, if any.
 
-        That is a check on a QP that is closed or in error. With a good CRC the segment's
-        completion changes nothing, also after a reopen.
+        flushes is the QP's count when the segment was taken on rx_.
         """
         qp = self.qps[number]
-        return (crc_good or not self.crc_enable) and not (qp.valid and not qp.error)
-
-    def segment_placed(self, number, read, last, good, freed=False):
-        """pl_ handshake of a segment's last beat; read is the one it completes, if any."""
-        qp = self.qps[number]
-        if freed:
-            return
         # Completions up to the last one owed by a flushed read are dropped
         if qp.late > 0:
             if last and read is not None:
                 qp.late -= 1
+            return
+        # A segment taken on rx_ before a close or flush of its QP changes nothing
+        if flushes is not None and flushes != qp.flushes:
             return
         if last and read is not None:
             qp.reads.remove(read)
@@ -427,6 +441,7 @@ class Model:
                 read.answer.kind = REL_READ_FLUSHED
         freed = len(qp.reads)
         qp.late += sum(1 for read in qp.reads if read.last_checked)
+        qp.flushes += 1
         self.ort_used -= freed
         qp.reads = []
         qp.match = 0

@@ -35,6 +35,10 @@ module tb_sundress_rre;
   localparam int OP_RULE = 23;
   localparam int OP_CLOSE_CHECK = 24;
 
+  // Read Requests on closed QPs at one beat a cycle
+  localparam int OP_FLOOD = 25;
+  localparam int REQUEST_BYTES = 52;
+
   localparam int PROGRAM_SIZE = 8192;
   localparam int POSTS = 4096;
   localparam int MAX_CYCLES = 400000;
@@ -471,8 +475,27 @@ module tb_sundress_rre;
 
   // segments whose table check may fall on either side of a close
   bit close_check_segment [int];
+  bit close_check_good [int];
   bit close_check_bad [1024];
-  int close_check_extra [1024];
+  int close_check_first [1024];
+  int close_check_size [1024];
+
+  // kinds of a group segment in RXSEG flags bits 3 to 2
+  localparam logic [1:0] CHECK_GOOD = 2'd0;
+  localparam logic [1:0] CHECK_MISMATCH = 2'd1;
+  localparam logic [1:0] CHECK_CRC = 2'd2;
+
+  // flood of Read Requests and the request timed against tx_
+  int flood_record = -1;
+  bit flood_armed = 1'b0;
+  bit flood_on = 1'b0;
+  int flood_next = 0;
+  longint flood_stop = -1;
+  int flood_owed [1024];
+  int flood_events_owed = 0;
+  bit rx_flood = 1'b0;
+  logic [9:0] rx_flood_qp;
+  longint tx_sent_cycle [1024];
 
   // core reset of the bench
   task automatic clear_core_state();
@@ -504,6 +527,11 @@ module tb_sundress_rre;
     held_blocks = 0;
     rx_active = 1'b0;
     rx_gap_loaded = 1'b0;
+    rx_flood = 1'b0;
+    flood_armed = 1'b0;
+    flood_on = 1'b0;
+    flood_events_owed = 0;
+    foreach (flood_owed[qp]) flood_owed[qp] = 0;
     sq_active = 1'b0;
     hc_beat = 0;
     tx_packet_beats = 0;
@@ -650,6 +678,7 @@ module tb_sundress_rre;
       in_flight--;
       qp_in_flight[qp]--;
       request_take.delete(field_g(index));
+      tx_sent_cycle[qp] = cycle;
     end
   endtask
 
@@ -728,6 +757,13 @@ module tb_sundress_rre;
     job.length = 32'(length);
     job.due = 64'(cycle + longint'(host_latency));
     host_jobs.push_back(job);
+
+    if (flood_armed) begin
+      flood_armed = 1'b0;
+      flood_on = 1'b1;
+      flood_next = 0;
+      flood_stop = -1;
+    end
   endtask
 
   // placement descriptors and data
@@ -765,10 +801,8 @@ module tb_sundress_rre;
       fail($sformatf("segment TO %h of QP %0d passed good behind one judged against the closed QP", field_c(index),
                      qp));
     end
-    if (!pl_tuser[0]) begin
-      close_check_bad[qp] = 1'b1;
-      if (field_flags(index)[1]) close_check_extra[qp]++;
-    end
+    if (!pl_tuser[0] && field_flags(index)[1]) close_check_bad[qp] = 1'b1;
+    close_check_good[index] = pl_tuser[0];
   endtask
 
   task automatic monitor_pl();
@@ -894,6 +928,13 @@ module tb_sundress_rre;
         break;
       end
     end
+    if (found < 0 && flood_record >= 0 && 32'(ev_data[31:28]) == field_b(flood_record) && ev_data[17:0] == 0
+        && flood_owed[ev_data[27:18]] > 0) begin
+      flood_owed[ev_data[27:18]]--;
+      flood_events_owed--;
+      events_checked++;
+      return;
+    end
     if (found < 0) begin
       fail($sformatf("unexpected event code %0d QP %0d detail %0d", ev_data[31:28], ev_data[27:18], ev_data[17:0]));
       return;
@@ -943,6 +984,25 @@ module tb_sundress_rre;
            || post_state[post % POSTS] == POST_CLOSED;
   endfunction
 
+  // A Read Request with flags bit 3 waits until its last beat can be taken e cycles after
+  // the last beat of its QP's next FPDU with L on tx_.
+  function automatic bit rx_due(input int index);
+    int qp;
+    if (field_op(index) != OP_RXRAW || !field_flags(index)[3]) return 1'b1;
+    qp = int'(field_a(index)[9:0]);
+    return tx_sent_cycle[qp] >= 0 && cycle >= tx_sent_cycle[qp] + longint'(field_e(index)) - 1;
+  endfunction
+
+  task automatic flood_present();
+    rx_flood = 1'b1;
+    rx_active = 1'b1;
+    rx_item = flood_record + 1 + flood_next;
+    rx_beat = 0;
+    rx_beats_total = 1;
+    rx_flood_qp = field_c(flood_record)[16 * flood_next +: 10];
+    flood_next = (flood_next + 1) % int'(field_a(flood_record));
+  endtask
+
   task automatic rx_present();
     int index;
     int total;
@@ -951,7 +1011,10 @@ module tb_sundress_rre;
     logic [63:0] keep;
 
     index = rx_item;
-    if (field_op(index) == OP_RXRAW) begin
+    if (rx_flood) begin
+      total = REQUEST_BYTES;
+      data = program_text[index];
+    end else if (field_op(index) == OP_RXRAW) begin
       total = int'(field_b(index));
       data = program_text[index + 1 + rx_beat];
     end else begin
@@ -972,7 +1035,7 @@ module tb_sundress_rre;
     rx_tdata <= data;
     rx_tkeep <= keep;
     rx_tlast <= rx_beat == rx_beats_total - 1;
-    rx_tuser <= field_a(index)[9:0];
+    rx_tuser <= rx_flood ? rx_flood_qp : field_a(index)[9:0];
     rx_valid_q <= 1'b1;
   endtask
 
@@ -988,8 +1051,19 @@ module tb_sundress_rre;
     end
 
     rx_active = 1'b0;
+    if (rx_flood) begin
+      rx_flood = 1'b0;
+      flood_owed[rx_flood_qp]++;
+      flood_events_owed++;
+      return;
+    end
     rx_gap_loaded = 1'b0;
     if (field_op(index) != OP_RXRAW) return;
+    if (field_flags(index)[3]) begin
+      $display("note: Read Request on QP %0d taken %0d cycles after the last beat of the QP's FPDU on tx_",
+               field_a(index), cycle - tx_sent_cycle[field_a(index)[9:0]]);
+      if (flood_on) flood_stop = cycle + longint'(field_d(flood_record));
+    end
     stag = field_g(index);
     if (stag != 0 && field_flags(index)[0]) begin
       free = in_flight < NUM_CONTEXTS && qp_in_flight[field_a(index)[9:0]] == 0
@@ -1009,8 +1083,13 @@ module tb_sundress_rre;
     if (rx_valid_q && !rx_tready) return;
     rx_valid_q <= 1'b0;
 
+    // the flood fills the cycles in which no packet of the program is due
+    if (!rx_active && flood_on && flood_stop >= 0 && cycle >= flood_stop) flood_on = 1'b0;
+    if (!rx_active && (rx_queue.size() == 0 || !rx_due(rx_queue[0]))) begin
+      if (!flood_on) return;
+      flood_present();
+    end
     if (!rx_active) begin
-      if (rx_queue.size() == 0) return;
       index = rx_queue[0];
       if (!rx_gap_loaded) begin
         rx_gap = field_op(index) == OP_RXRAW ? int'(field_d(index)) : int'(field_h(index)[31:16]);
@@ -1437,7 +1516,7 @@ module tb_sundress_rre;
     return rx_queue.size() == 0 && !rx_active && !rx_valid_q && sq_queue.size() == 0 && !sq_active
            && host_jobs.size() == 0 && tx_pending == 0 && tx_packet_beats == 0 && descriptor_expect.size() == 0
            && pl_desc_expect.size() == 0 && pl_data_expect.size() == 0 && answers_pending == 0
-           && events_required == 0;
+           && events_required == 0 && !flood_armed && !flood_on && flood_events_owed == 0;
   endfunction
 
   task automatic report_pending();
@@ -1456,6 +1535,10 @@ module tb_sundress_rre;
     foreach (event_expect[i]) begin
       if (!field_flags(event_expect[i])[0]) $display("  event %h not seen", field_b(event_expect[i]));
     end
+    if (flood_armed || flood_on || flood_events_owed != 0) begin
+      $display("  flood %s, %0d events owed", flood_armed ? "waits for hrd_" : flood_on ? "on" : "off",
+               flood_events_owed);
+    end
   endtask
 
   task automatic close_rule();
@@ -1473,16 +1556,45 @@ module tb_sundress_rre;
     end
   endtask
 
-  // The first record of a group marks the segments that follow it. The last one checks
-  // that every extra bad verdict came with one of the optional events 4 and drops the rest.
-  task automatic close_check_record(input int index);
-    int qp;
+  // optional events of a QP still expected, dropped as they are counted
+  function automatic int drop_optional(input int qp, input int code);
     int left = 0;
     logic [31:0] word;
+    word = {4'(code), 10'(qp), 18'd0};
+    for (int i = event_expect.size() - 1; i >= 0; i--) begin
+      if (field_flags(event_expect[i])[0] && field_b(event_expect[i]) == word) begin
+        event_expect.delete(i);
+        left++;
+      end
+    end
+    return left;
+  endfunction
+
+  // The first record of a group marks the segments that follow it. The last one names the
+  // first d segments, which the model checked before the close, and the optional events 4
+  // (e) and 5 (g) of the group. The design may have checked only the first k of them, and
+  // the rest are then bad with event 4 (optional beside a CRC error) instead of their own
+  // verdict and event 5. Some k must fit every verdict and the optional events raised, and
+  // the events not raised are dropped.
+  task automatic close_check_record(input int index);
+    int qp;
+    int first;
+    int checked;
+    int used_4;
+    int used_5;
+    int crc_after = 0;
+    int need_4;
+    int maybe_4;
+    int need_5;
+    int segment;
+    bit fits;
+    bit found = 1'b0;
+    logic [1:0] kind;
     qp = int'(field_a(index)[9:0]);
     if (field_b(index) != 0) begin
       close_check_bad[qp] = 1'b0;
-      close_check_extra[qp] = 0;
+      close_check_first[qp] = index + 1;
+      close_check_size[qp] = int'(field_b(index));
       for (int i = 1; i <= int'(field_b(index)); i++) begin
         if (field_op(index + i) != OP_RXSEG || field_a(index + i)[9:0] != 10'(qp)) begin
           fail($sformatf("bad record %0d after a close check group", index + i));
@@ -1491,16 +1603,32 @@ module tb_sundress_rre;
       end
       return;
     end
-    word = {4'd4, 10'(qp), 18'd0};
-    for (int i = event_expect.size() - 1; i >= 0; i--) begin
-      if (field_flags(event_expect[i])[0] && field_b(event_expect[i]) == word) begin
-        event_expect.delete(i);
-        left++;
-      end
+
+    first = close_check_first[qp];
+    checked = int'(field_d(index));
+    for (int i = checked; i < close_check_size[qp]; i++) begin
+      if (field_flags(first + i)[3:2] == CHECK_CRC) crc_after++;
     end
-    if (int'(field_d(index)) - left != close_check_extra[qp]) begin
-      fail($sformatf("QP %0d passed %0d more segments bad than the model, but raised %0d more events 4", qp,
-                     close_check_extra[qp], int'(field_d(index)) - left));
+    used_4 = int'(field_e(index)) - drop_optional(qp, 4);
+    used_5 = int'(field_g(index)) - drop_optional(qp, 5);
+    for (int k = 0; k <= checked; k++) begin
+      fits = 1'b1;
+      need_4 = 0;
+      maybe_4 = crc_after;
+      need_5 = 0;
+      for (int i = 0; i < checked; i++) begin
+        segment = first + i;
+        kind = field_flags(segment)[3:2];
+        if (kind == CHECK_GOOD && close_check_good[segment] != (i < k)) fits = 1'b0;
+        if (i < k && kind == CHECK_MISMATCH) need_5++;
+        if (i >= k && kind != CHECK_CRC) need_4++;
+        if (i >= k && kind == CHECK_CRC) maybe_4++;
+      end
+      if (fits && used_5 == need_5 && used_4 >= need_4 && used_4 <= need_4 + maybe_4) found = 1'b1;
+    end
+    if (!found) begin
+      fail($sformatf("QP %0d: no number of segments checked before the close fits the verdicts and the %0d events 4 and %0d events 5 raised",
+                     qp, used_4, used_5));
     end
   endtask
 
@@ -1608,6 +1736,7 @@ module tb_sundress_rre;
         OP_END: break;
         OP_RXRAW: begin
           rx_queue.push_back(index);
+          if (field_flags(index)[3]) tx_sent_cycle[field_a(index)[9:0]] = -1;
           pc += (int'(field_b(index)) + 63) / 64;
         end
         OP_RXSEG: rx_queue.push_back(index);
@@ -1667,6 +1796,11 @@ module tb_sundress_rre;
           pc += (int'(field_b(index)) + 63) / 64;
         end
         OP_CLOSE_CHECK: close_check_record(index);
+        OP_FLOOD: begin
+          flood_record = index;
+          flood_armed = 1'b1;
+          pc += int'(field_a(index));
+        end
         default: begin
           fail($sformatf("bad record %0d in %s", index, path));
           finish_run();
