@@ -113,7 +113,9 @@ Units and pipeline
      - ``rx_ingress``
      - Input register, MPA CRC32c check (one ``crc32c_512``), FPDU header
        decode. Read Requests go to the ordering engine and Read Responses to
-       the response matcher. Anything else is dropped with an event.
+       the response matcher. Anything else is dropped with an event. An FPDU
+       that waits here when a flush of its QP starts is marked, so that it
+       acts only on the closed QP.
    * - Ordering engine
      - ``ord_engine``
      - QP state of 1,024 QPs in four 256x64 banks. One event per cycle through
@@ -359,8 +361,15 @@ Events take the slot in this order of priority:
 6. read post or fence query,
 7. register access to the QP table.
 
-Inbound requests never wait. Every other event is held off a bank while more
-than two entries of its write buffer are in use.
+Inbound requests never wait. A response-sent event moves ahead of response
+lasts and lookups once four are waiting, or once the sent queue has not been
+empty for 8 cycles. In the second case req_hold also stays high until the
+queue has drained, so requests and small segments at line rate cannot hold an
+IRD release for long. The age counts from the queue's last empty cycle rather
+than from the head's arrival, because a second event behind the head would
+otherwise wait as long again once the head is taken.
+Every other event is held off a bank while more than two entries of its write
+buffer are in use.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +378,8 @@ than two entries of its write buffer are in use.
    * - Event
      - Effect
    * - Inbound Read Request
-     - On a QP that is closed or in error, event 7 and drop. Else, with
+     - On a QP that is closed or in error, or marked as taken before a flush
+       of its QP started, event 7 and drop. Else, with
        inbound_count at ird_limit, event 2 and drop. Else inbound_count and
        msn count up and the request goes to the inbound read queue.
    * - Response sent
@@ -395,8 +405,8 @@ than two entries of its write buffer are in use.
        head entry, counts granted_count down, grants the next ungranted entry
        if ORD allows, and releases a pending fence when the list becomes
        empty. A bad segment moves the QP to error instead and starts a flush.
-       While the QP's late_count is not zero the event is dropped
-       (see `Late completions`_).
+       While the QP's late_count is not zero the event is dropped, and a
+       stale event changes nothing (see `Late completions`_).
    * - Flush step
      - Walks the QP's list one entry per slot, frees the entry, answers an
        ungranted post with kind 2, counts late_count up for an entry ahead of
@@ -445,14 +455,27 @@ CRC is bad, or when it is a stray, which is a miss on a QP that is open and not
 in error. On a miss ``ord_engine`` returns that state in bit 0 of
 ``lookup_resp_index``, and ``ort_match`` keeps it per slot. A miss on a closed
 or error QP, a check that a flush poisoned, or a segment marked when a flush
-started or a close took effect, comes from a read the flush has freed, so with a good CRC it sends nothing and a reopened QP stays clean. Any
-of these events moves the QP to error if it is processed with late_count at
-zero. For example, QP 5 is closed while the last beat of a middle segment of
+started or a close took effect, comes from a read the flush has freed, so with
+a good CRC it sends nothing. QP 4, open with no read, that gets a segment with
+a good CRC goes to error when the segment's last beat is taken (design review,
+W4).
+
+Every segment of the QP that has reached ``ort_match`` when the flush starts
+was taken on ``rx_`` before it, so its response last must leave a reopened QP
+alone, whatever its verdict and CRC. ``flush_start_valid`` therefore marks
+every slot whose segment has the QP, checked or not, and ``ort_match`` keeps a
+stale mark beside each done it still owes. The mark is set at retire from the
+slot's mark, and later by ``flush_start_valid`` on its QP, until
+``ord_engine`` takes the done. A stale response last changes nothing but
+late_count, which it counts down as any flagged event does. The done credits
+keep at most two dones between retire and ``ord_engine``, so the marks cost 24
+flip-flops and two 10-bit compares. A done that has reached the holding
+register of ``ord_engine`` needs no mark, because a QP_CONFIG write waits for it
+(see `Writes behind completions`_), so it meets the closed QP before any
+reopen. For example, QP 5 is closed while the last beat of a middle segment of
 read A, with a CRC error, waits on ``pl_`` and A's L segment has not arrived.
-QP 5 is reopened, and taking that beat moves the new QP 5 to error and flushes
-it. Had the segment's CRC been good, its check would have passed and it would
-send nothing. QP 4, open with no read, that gets a segment with a good CRC goes
-to error when the segment's last beat is taken (design review, W4).
+QP 5 is reopened, and taking that beat changes nothing, so the new QP 5 stays
+open.
 
 A segment of an old read taken on ``rx_`` after the close can reach its lookup
 after the reopen, and it cannot be told from a stray, because the QP word no longer holds anything of the old
@@ -469,11 +492,13 @@ A response last can wait in the holding register for a long time, because it
 needs room in the release queue and the send queue engine may hold
 ``sq_rel_ready`` low. A close needs no such room, but a write with bit 31 set
 enters only with room in the release queue, because it grants the QP's waiting
-post when granted_count is below the new ord_limit. If a close and an
-open passed the completion of a bad segment taken while the QP was open, that
-completion would move the reopened QP to error, although it is not counted in
-late_count (a segment without L). So ``ord_engine`` holds a QP_CONFIG write
-until the completions taken before it have entered the pipeline.
+post when granted_count is below the new ord_limit. If a close passed the
+completion of a bad segment taken while the QP was open, that segment would
+not raise its error and flush. If an open passed a completion that is not
+stale, for example of a bad segment taken on ``rx_`` while the QP was closed,
+that completion would move the reopened QP to error. So ``ord_engine`` holds a
+QP_CONFIG write until the completions taken before it have entered the
+pipeline.
 
 The ``pl_`` handshake of a last beat writes the done buffer of ``ort_match``
 at the same edge, and ``done_valid`` is high from the next cycle, so there is
@@ -503,10 +528,7 @@ A write waits for at most three completions and the flushes they start,
 besides every event of higher priority, and never for completions taken after
 it. Each of those completions needs room in the release queue, so a QP_CONFIG
 write can wait on ``sq_rel_ready``, as a close already did for its flush
-steps. Register reads do not wait. Holding the open alone would keep the
-reopened QP clean, but the close is held too so that a bad segment taken while
-the QP was open still raises its error and flush, as stated in Sundress-RRE
-ports and registers. done_owed is two flip-flops, and ``done_valid`` comes
+steps. Register reads do not wait. done_owed is two flip-flops, and ``done_valid`` comes
 from a register of ``ort_match``, so the slot choice gains one gate and the
 bypass loop is unchanged.
 
@@ -545,11 +567,21 @@ the ordering pipeline behind the flush and misses, so that check is left
 alone. A segment of the QP still waiting for its lookup, in a slot of
 ``ort_match`` or in the input, skid or segment register of ``rx_ingress``, is
 marked by the pulse instead. A marked segment gets no lookup and ends as a miss
-on a closed QP, so it is never checked against a reopened QP. The marks cost
-seven flip-flops, each with a 10-bit QP compare.
+on a closed QP, so it is never checked against a reopened QP, and its done is
+stale. The marks cost seven flip-flops, each with a 10-bit QP compare.
 
-A response last that is dropped while late_count is above zero, or that finds
-its QP closed or in error, starts no flush and poisons nothing. Poisoning at
+A Read Request of the QP in the input or skid register of ``rx_ingress`` is
+marked by the pulse in the same way. The mark follows the request through the
+check, verdict and result registers to ``ord_engine``, which drops a marked
+request with event 7, so a request that waited behind held segments is never
+answered on, nor counted against, a reopened QP. A request already past the
+input register reaches ``ord_engine`` behind the event that raised the pulse,
+where it meets the closed or error QP anyway, so those three registers need no
+compare.
+
+A response last that is dropped while late_count is above zero, that is
+stale, or that finds its QP closed or in error, starts no flush and poisons
+nothing. Poisoning at
 the bad response last itself would mark a reopened QP's new read bad when the
 dropped event of a bad old read went by (design review, W2).
 

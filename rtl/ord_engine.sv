@@ -134,15 +134,17 @@ module ord_engine
     end
   end
 
-  // Age of the oldest sent event. Requests, lookups and response lasts can take
-  // the slot in every cycle, so an old one becomes urgent and holds rx_.
+  // Age of the sent queue since it was last empty. Requests, lookups and response
+  // lasts can take the slot in every cycle, so once the queue is old every event
+  // in it is urgent and rx_ is held until it has drained. Counting from the head
+  // alone would let the second event wait as long again.
   logic [3:0] sent_age;
   logic       sent_old;
 
   assign sent_old = sent_age >= 4'(SENT_AGE_LIMIT);
 
   always_ff @(posedge clk) begin
-    if (rst || sent_count == 5'd0 || sent_take) begin
+    if (rst || sent_count == 5'd0 || (sent_take && sent_count == 5'd1 && !sent_valid)) begin
       sent_age <= '0;
     end else if (!sent_old) begin
       sent_age <= sent_age + 4'd1;

@@ -70,10 +70,14 @@ type
     kind: kind_t;
   end;
 
+  -- flushed and stale are the block's marks. before_close records that the
+  -- FPDU was taken on rx_ before a close of its QP, for the check alone.
   seg_msg: record
     op: op_t;
     last: boolean;
     bad: boolean;
+    flushed: boolean;
+    before_close: boolean;
   end;
 
   pl_msg: record
@@ -86,6 +90,14 @@ type
     corrupt: boolean;
     late: boolean;
     before_open: boolean;
+    stale: boolean;
+    before_close: boolean;
+  end;
+
+  inb_msg: record
+    read: inb_t;
+    flushed: boolean;
+    before_close: boolean;
   end;
 
   irq_msg: record
@@ -134,11 +146,12 @@ var
   close_left: 0..1;
   open_left: 0..1;
   stale_hit: array [qp_t] of boolean;
+  stale_acted: array [qp_t] of boolean;
 
   -- responder side
   peer_issued: array [qp_t] of inb_count_t;
   peer_outstanding: array [qp_t] of count_t;
-  inb_fifo: array [qp_t] of array [0..IRD_LIMIT-1] of inb_t;
+  inb_fifo: array [qp_t] of array [0..IRD_LIMIT-1] of inb_msg;
   inb_count: array [qp_t] of 0..IRD_LIMIT;
   irq_fifo: array [0..IRQ_DEPTH-1] of irq_msg;
   irq_count: 0..IRQ_DEPTH;
@@ -294,6 +307,57 @@ begin
   end;
 end;
 
+-- flush_start_valid marks every FPDU of the QP that the block holds: a
+-- segment waiting for its lookup, the completion owed for a segment past it,
+-- and a Read Request not yet processed.
+procedure mark_flushed(q: qp_t);
+begin
+  for i: 0..SEG_DEPTH-1 do
+    if i < seg_count[q] then
+      seg_fifo[q][i].flushed := true;
+    end;
+  end;
+  for i: 0..PL_DEPTH-1 do
+    if i < pl_count & pl_fifo[i].qp = q then
+      pl_fifo[i].stale := true;
+    end;
+  end;
+  for i: 0..DONE_DEPTH-1 do
+    if i < done_count & done_fifo[i].qp = q then
+      done_fifo[i].stale := true;
+    end;
+  end;
+  for i: 0..IRD_LIMIT-1 do
+    if i < inb_count[q] then
+      inb_fifo[q][i].flushed := true;
+    end;
+  end;
+end;
+
+procedure note_close(q: qp_t);
+begin
+  for i: 0..SEG_DEPTH-1 do
+    if i < seg_count[q] then
+      seg_fifo[q][i].before_close := true;
+    end;
+  end;
+  for i: 0..PL_DEPTH-1 do
+    if i < pl_count & pl_fifo[i].qp = q then
+      pl_fifo[i].before_close := true;
+    end;
+  end;
+  for i: 0..DONE_DEPTH-1 do
+    if i < done_count & done_fifo[i].qp = q then
+      done_fifo[i].before_close := true;
+    end;
+  end;
+  for i: 0..IRD_LIMIT-1 do
+    if i < inb_count[q] then
+      inb_fifo[q][i].before_close := true;
+    end;
+  end;
+end;
+
 procedure push_done(m: pl_msg);
 begin
   assert done_count < DONE_DEPTH "done queue overflow";
@@ -380,7 +444,7 @@ begin
     if requester_on & sq_next[q] != OPS_PER_QP then
       return false;
     end;
-    if responder_on & peer_issued[q] != INBOUND_PER_QP
+    if responder_on & word[q].valid & peer_issued[q] != INBOUND_PER_QP
        & peer_outstanding[q] < IRD_LIMIT then
       return false;
     end;
@@ -415,6 +479,7 @@ startstate "configure"
       undefine word[q].match_ptr;
       word[q].late_count := 0;
       stale_hit[q] := false;
+      stale_acted[q] := false;
       for o: op_t do
         undefine ops[q][o].is_read;
         ops[q][o].state := OP_IDLE;
@@ -606,15 +671,21 @@ ruleset q: qp_t; two: boolean; corrupt: boolean do
       seg_fifo[q][seg_count[q]].op := o;
       seg_fifo[q][seg_count[q]].last := false;
       seg_fifo[q][seg_count[q]].bad := corrupt;
+      seg_fifo[q][seg_count[q]].flushed := false;
+      seg_fifo[q][seg_count[q]].before_close := false;
       seg_count[q] := seg_count[q] + 1;
       seg_fifo[q][seg_count[q]].op := o;
       seg_fifo[q][seg_count[q]].last := true;
       seg_fifo[q][seg_count[q]].bad := false;
+      seg_fifo[q][seg_count[q]].flushed := false;
+      seg_fifo[q][seg_count[q]].before_close := false;
       seg_count[q] := seg_count[q] + 1;
     else
       seg_fifo[q][seg_count[q]].op := o;
       seg_fifo[q][seg_count[q]].last := true;
       seg_fifo[q][seg_count[q]].bad := corrupt;
+      seg_fifo[q][seg_count[q]].flushed := false;
+      seg_fifo[q][seg_count[q]].before_close := false;
       seg_count[q] := seg_count[q] + 1;
     end;
   end;
@@ -630,7 +701,7 @@ ruleset q: qp_t do
   var live: boolean;
   var found: boolean;
   var pass: boolean;
-  var stale: boolean;
+  var old_read: boolean;
   var m: entry_t;
   begin
     s := seg_fifo[q][0];
@@ -640,8 +711,10 @@ ruleset q: qp_t do
     undefine seg_fifo[q][SEG_DEPTH-1];
     seg_count[q] := seg_count[q] - 1;
 
-    live := word[q].valid & !word[q].in_error;
-    stale := ops[q][s.op].before_reopen;
+    -- A flushed segment gets no lookup and ends as if it had found the QP
+    -- closed, because the QP may have been reopened since.
+    live := word[q].valid & !word[q].in_error & !s.flushed;
+    old_read := ops[q][s.op].before_reopen;
     found := live & word[q].match_valid;
     if found then
       found := entry[word[q].match_ptr].granted;
@@ -650,9 +723,10 @@ ruleset q: qp_t do
     if found then
       m := word[q].match_ptr;
       pass := entry[m].op = s.op;
-      -- A segment of a flushed read can reach the lookup after the reopen. It
-      -- fails the STag compare, and the QP's own reads may then miss.
-      if stale then
+      -- A segment of a flushed read taken on rx_ after the close can reach
+      -- the lookup after the reopen. It fails the STag compare, and the QP's
+      -- own reads may then miss.
+      if old_read then
         stale_hit[q] := true;
       elsif !pass & !stale_hit[q] then
         error "segment checked against the wrong entry";
@@ -664,7 +738,7 @@ ruleset q: qp_t do
           word[q].match_ptr := entry[m].next;
         end;
       end;
-    elsif live & !stale & !stale_hit[q] then
+    elsif live & !old_read & !stale_hit[q] then
       error "response on a good QP found no outstanding read";
     end;
 
@@ -677,6 +751,8 @@ ruleset q: qp_t do
     pl_fifo[pl_count].corrupt := s.bad;
     pl_fifo[pl_count].late := false;
     pl_fifo[pl_count].before_open := false;
+    pl_fifo[pl_count].stale := s.flushed;
+    pl_fifo[pl_count].before_close := s.before_close;
     pl_count := pl_count + 1;
   end;
 end;
@@ -717,7 +793,12 @@ begin
     if flag then
       word[q].late_count := word[q].late_count - 1;
     end;
+  elsif m.stale then
+    -- taken on rx_ before a flush of its QP started, so it changes nothing
   elsif live & !m.good then
+    if m.before_close then
+      stale_acted[q] := true;
+    end;
     if m.before_open then
       error "completion taken before the open acts on the reopened QP";
     end;
@@ -726,7 +807,11 @@ begin
     end;
     word[q].in_error := true;
     start_flush(q, flag);
+    mark_flushed(q);
   elsif live & flag & word[q].list_valid then
+    if m.before_close then
+      stale_acted[q] := true;
+    end;
     if ops[q][m.op].before_reopen | m.before_open then
       error "response last of a flushed read acts on the reopened QP";
     end;
@@ -765,19 +850,26 @@ ruleset q: qp_t do
   ==>
   begin
     close_left := 0;
+    note_close(q);
     word[q].valid := false;
-    -- a QP in error was flushed when it went there
+    -- a QP in error was flushed when it went there, but its FPDUs are marked
     if !word[q].in_error then
       start_flush(q, false);
     end;
+    mark_flushed(q);
   end;
 
+  -- Software reopens a QP only once inbound_count is zero. The peer of the
+  -- reopened QP is a new one, with no read outstanding.
   rule "csr opens QP"
-    requester_on & open_left > 0 & !word[q].valid & !flush_active & done_count = 0
+    open_left > 0 & !word[q].valid & !flush_active & done_count = 0
+    & word[q].inbound_count = 0
   ==>
   begin
     -- late_count is kept, because late events of the closed QP can still arrive
     open_left := 0;
+    peer_outstanding[q] := 0;
+    resp_next[q] := peer_issued[q];
     for i: 0..DONE_DEPTH-1 do
       if i < done_count & done_fifo[i].qp = q then
         done_fifo[i].before_open := true;
@@ -843,12 +935,16 @@ end;
 -- responder side: peer keeps within our IRD
 
 ruleset q: qp_t do
+  -- After a reopen the requests of the old peer can still fill the receive
+  -- side, and the new peer waits behind them.
   rule "peer sends read request"
-    responder_on & peer_issued[q] < INBOUND_PER_QP
-    & peer_outstanding[q] < IRD_LIMIT
+    responder_on & word[q].valid & peer_issued[q] < INBOUND_PER_QP
+    & peer_outstanding[q] < IRD_LIMIT & inb_count[q] < IRD_LIMIT
   ==>
   begin
-    inb_fifo[q][inb_count[q]] := peer_issued[q];
+    inb_fifo[q][inb_count[q]].read := peer_issued[q];
+    inb_fifo[q][inb_count[q]].flushed := false;
+    inb_fifo[q][inb_count[q]].before_close := false;
     inb_count[q] := inb_count[q] + 1;
     peer_issued[q] := peer_issued[q] + 1;
     peer_outstanding[q] := peer_outstanding[q] + 1;
@@ -857,7 +953,7 @@ ruleset q: qp_t do
   rule "ord takes inbound request"
     inb_count[q] > 0
   ==>
-  var r: inb_t;
+  var r: inb_msg;
   begin
     r := inb_fifo[q][0];
     for i: 0..IRD_LIMIT-2 do
@@ -867,15 +963,18 @@ ruleset q: qp_t do
     end;
     undefine inb_fifo[q][inb_count[q]-1];
     inb_count[q] := inb_count[q] - 1;
-    if !word[q].valid | word[q].in_error then
+    if r.flushed | !word[q].valid | word[q].in_error then
       -- event 7, dropped
     elsif word[q].inbound_count >= IRD_LIMIT then
       error "IRD exceeded by a peer that keeps within it";
     else
+      if r.before_close then
+        stale_acted[q] := true;
+      end;
       word[q].inbound_count := word[q].inbound_count + 1;
       assert irq_count < IRQ_DEPTH "inbound read queue overflow";
       irq_fifo[irq_count].qp := q;
-      irq_fifo[irq_count].read := r;
+      irq_fifo[irq_count].read := r.read;
       irq_count := irq_count + 1;
     end;
   end;
@@ -983,4 +1082,9 @@ invariant "every read ends on a good QP"
 invariant "late_count matches the late events in flight"
   forall q: qp_t do
     (flush_active & flush_qp = q) | word[q].late_count = late_events(q)
+  end;
+
+invariant "no FPDU taken on rx_ before a close acts on the QP after it"
+  forall q: qp_t do
+    !stale_acted[q]
   end;

@@ -14,6 +14,7 @@ module tb_late_completion;
   logic        req_valid = 1'b0;
   irq_entry_t  req_entry = '0;
   logic [7:0]  req_msn = '0;
+  logic        req_flushed = 1'b0;
   logic        accept_valid;
   irq_entry_t  accept_entry;
   logic        req_hold;
@@ -45,6 +46,7 @@ module tb_late_completion;
   logic [9:0]  done_qp;
   logic        done_read_last;
   logic        done_good;
+  logic        done_stale;
   logic        flush_start_valid;
   logic [9:0]  flush_start_qp;
   logic        csr_valid = 1'b0;
@@ -459,14 +461,17 @@ module tb_late_completion;
     expect_final(1'b0);
   endtask
 
+  // mode 1 cases whose lookup of A came after the close
+  int missed_before_close = 0;
+
   // Mode 0: A and B have good L segments. Mode 1: A's L segment has a CRC
   // error. Mode 2: as 0, then read D is posted after the reopen, its L segment
   // is looked up and QP 5 is closed and reopened once more. QP 5 is closed
   // offset cycles into the segments, and pl_tready rises release cycles into
-  // read C's segment. A bad segment whose lookup found no read is not counted
-  // as late, so when A's lookup came after the close QP 5 ends in error.
+  // read C's segment. A's segment is taken before the close, so its
+  // completion changes nothing whatever its CRC, also when A's lookup came
+  // after the close and found no read, and QP 5 ends open in every mode.
   task automatic sweep_case(input int mode, input int offset, input int release_delay);
-    bit in_error;
     start_case($sformatf("sweep mode %0d offset %0d release %0d", mode, offset, release_delay));
     post(QP, 32'hA, 64'h1010, 32'd32);
     post(QP, 32'hB, 64'h2010, 32'd32);
@@ -499,11 +504,11 @@ module tb_late_completion;
     join
     step(60);
 
-    in_error = mode == 1 && !(found.exists(64'h1010) && found[64'h1010]);
-    if (!in_error) begin
-      expect_verdict(64'h3010, 1'b1, "read C");
+    if (mode == 1 && !(found.exists(64'h1010) && found[64'h1010])) begin
+      missed_before_close++;
     end
-    expect_final(in_error);
+    expect_verdict(64'h3010, 1'b1, "read C");
+    expect_final(1'b0);
   endtask
 
   initial begin
@@ -535,6 +540,11 @@ module tb_late_completion;
         end
       end
       $display("sweep mode %0d: %0d of %0d cases failed", mode, sweep_failures[mode], sweep_cases[mode]);
+    end
+    $display("sweep mode 1: %0d cases with A's lookup after the close", missed_before_close);
+    if (missed_before_close == 0) begin
+      errors++;
+      $display("FAIL sweep mode 1 never looked A up after the close");
     end
 
     if (errors == 0) begin

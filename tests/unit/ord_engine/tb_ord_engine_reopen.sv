@@ -13,6 +13,7 @@ module tb_ord_engine_reopen;
   logic        req_valid = 1'b0;
   irq_entry_t  req_entry = '0;
   logic [7:0]  req_msn = '0;
+  logic        req_flushed = 1'b0;
   logic        accept_valid;
   irq_entry_t  accept_entry;
   logic        req_hold;
@@ -44,6 +45,7 @@ module tb_ord_engine_reopen;
   logic [9:0]  done_qp = '0;
   logic        done_read_last = 1'b0;
   logic        done_good = 1'b0;
+  logic        done_stale = 1'b0;
   logic        flush_start_valid;
   logic [9:0]  flush_start_qp;
   logic        csr_valid = 1'b0;
@@ -169,16 +171,20 @@ module tb_ord_engine_reopen;
     step(1);
   endtask
 
-  // response last as ort_match raises it at the pl_ handshake of the last beat
-  task automatic response_last(input int qp);
+  // Response last as ort_match raises it at the pl_ handshake of the last
+  // beat. ort_match marks it stale when its segment was past the lookup at
+  // the close.
+  task automatic response_last(input int qp, input bit stale);
     @(negedge clk);
     done_valid = 1'b1;
     done_qp = 10'(qp);
     done_read_last = 1'b1;
     done_good = 1'b1;
+    done_stale = stale;
     do @(posedge clk); while (!done_ready);
     @(negedge clk);
     done_valid = 1'b0;
+    done_stale = 1'b0;
     step(4);
   endtask
 
@@ -300,7 +306,7 @@ module tb_ord_engine_reopen;
     post(1'b1, QP, 32'h0);
     expect_quiet("fence behind read B");
 
-    response_last(QP);
+    response_last(QP, 1'b1);
     expect_quiet("late response last of read A with read B and a fence behind it");
     expect_word(QP, 1'b1, 1, 1'b1, "after the late response last of read A");
 
@@ -308,7 +314,7 @@ module tb_ord_engine_reopen;
     check(hit && index == new_index,
           $sformatf("last segment of read B: hit %0d entry %0d, expected hit in entry %0d", hit, index, new_index));
     expect_quiet("lookup of read B");
-    response_last(QP);
+    response_last(QP, 1'b0);
     expect_release(QP, REL_FENCE, "fence at the response last of read B");
     expect_quiet("after read B completed");
     expect_word(QP, 1'b0, 0, 1'b0, "after read B completed");
@@ -326,7 +332,7 @@ module tb_ord_engine_reopen;
     new_index = post_index[0];
     waiting_index = post_index[1];
 
-    response_last(QP);
+    response_last(QP, 1'b1);
     expect_quiet("late response last of read A with read B granted and read C waiting");
     expect_word(QP, 1'b1, 1, 1'b0, "after the late response last of read A");
 
@@ -334,14 +340,14 @@ module tb_ord_engine_reopen;
     check(hit && index == new_index,
           $sformatf("last segment of read B: hit %0d entry %0d, expected hit in entry %0d", hit, index, new_index));
     expect_quiet("lookup of read B");
-    response_last(QP);
+    response_last(QP, 1'b0);
     expect_release(QP, REL_GRANTED, "read C at the response last of read B");
     expect_quiet("after read B completed");
 
     lookup(QP, 1'b1, hit, index);
     check(hit && index == waiting_index,
           $sformatf("last segment of read C: hit %0d entry %0d, expected hit in entry %0d", hit, index, waiting_index));
-    response_last(QP);
+    response_last(QP, 1'b0);
     expect_quiet("after read C completed");
     expect_word(QP, 1'b0, 0, 1'b0, "after read C completed");
 
@@ -360,11 +366,11 @@ module tb_ord_engine_reopen;
     post(1'b1, QP, 32'h0);
     expect_quiet("fence behind read B");
 
-    response_last(QP);
+    response_last(QP, 1'b1);
     expect_quiet("late response last of read A after the last segment of read B");
     expect_word(QP, 1'b1, 1, 1'b1, "after the late response last of read A");
 
-    response_last(QP);
+    response_last(QP, 1'b0);
     expect_release(QP, REL_FENCE, "fence at the response last of read B");
     expect_quiet("after read B completed");
     expect_word(QP, 1'b0, 0, 1'b0, "after read B completed");

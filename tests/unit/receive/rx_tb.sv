@@ -30,6 +30,7 @@ module rx_tb;
   logic         req_valid;
   irq_entry_t   req_entry;
   logic [7:0]   req_msn;
+  logic         req_flushed;
 
   logic         seg_valid;
   logic         seg_ready;
@@ -65,6 +66,7 @@ module rx_tb;
   logic [9:0]   done_qp;
   logic         done_read_last;
   logic         done_good;
+  logic         done_stale;
   logic         flush_start_valid;
   logic [9:0]   flush_start_qp;
 
@@ -97,6 +99,7 @@ module rx_tb;
     .req_valid         (req_valid),
     .req_entry         (req_entry),
     .req_msn           (req_msn),
+    .req_flushed       (req_flushed),
     .seg_valid         (seg_valid),
     .seg_ready         (seg_ready),
     .seg_first         (seg_first),
@@ -151,6 +154,7 @@ module rx_tb;
     .done_qp           (done_qp),
     .done_read_last    (done_read_last),
     .done_good         (done_good),
+    .done_stale        (done_stale),
     .flush_start_valid (flush_start_valid),
     .flush_start_qp    (flush_start_qp),
     .pl_desc_valid     (pl_desc_valid),
@@ -383,10 +387,11 @@ module rx_tb;
         errors++;
       end else begin
         // Edge 0 takes the last beat, req_valid is registered at edge 3 and seen at the next edge
-        if (req_entry !== request_expected[0].entry || req_msn !== request_expected[0].msn
+        // No request here shares its QP with a flush, so none is marked
+        if (req_entry !== request_expected[0].entry || req_msn !== request_expected[0].msn || req_flushed !== 1'b0
             || cycle < request_expected[0].cycle || (request_expected[0].exact && cycle != request_expected[0].cycle)) begin
-          $display("FAIL request qp %0d msn %0d at cycle %0d, expected qp %0d msn %0d at cycle %0d",
-                   req_entry.qp, req_msn, cycle, request_expected[0].entry.qp,
+          $display("FAIL request qp %0d msn %0d flushed %0d at cycle %0d, expected qp %0d msn %0d flushed 0 at cycle %0d",
+                   req_entry.qp, req_msn, req_flushed, cycle, request_expected[0].entry.qp,
                    request_expected[0].msn, request_expected[0].cycle);
           errors++;
         end
@@ -426,6 +431,7 @@ module rx_tb;
     bit          good;
     bit          done;
     bit          done_last;
+    bit          stale;
     int          desc_length;
   } segment_t;
 
@@ -433,6 +439,7 @@ module rx_tb;
     logic [9:0] qp;
     bit         read_last;
     bit         good;
+    bit         stale;
   } done_t;
 
   segment_t segment_expected [$];
@@ -506,7 +513,7 @@ module rx_tb;
             errors++;
           end
           if (expected.done) begin
-            done_due.push_back('{expected.qp, expected.done_last, expected.good});
+            done_due.push_back('{expected.qp, expected.done_last, expected.good, expected.stale});
           end
           void'(segment_expected.pop_front());
           segments_checked++;
@@ -543,9 +550,11 @@ module rx_tb;
         $display("FAIL done for qp %0d before its last beat, cycle %0d", done_qp, cycle);
         errors++;
       end else begin
-        if (done_qp != done_due[0].qp || done_read_last != done_due[0].read_last || done_good != done_due[0].good) begin
-          $display("FAIL done qp %0d last %0d good %0d, expected qp %0d last %0d good %0d", done_qp,
-                   done_read_last, done_good, done_due[0].qp, done_due[0].read_last, done_due[0].good);
+        if (done_qp != done_due[0].qp || done_read_last != done_due[0].read_last || done_good != done_due[0].good
+            || done_stale !== done_due[0].stale) begin
+          $display("FAIL done qp %0d last %0d good %0d stale %0d, expected qp %0d last %0d good %0d stale %0d", done_qp,
+                   done_read_last, done_good, done_stale, done_due[0].qp, done_due[0].read_last, done_due[0].good,
+                   done_due[0].stale);
           errors++;
         end
         void'(done_due.pop_front());
@@ -610,9 +619,10 @@ module rx_tb;
   endtask
 
   // One Read Response segment and what the matcher must make of it. A found
-  // segment whose check is poisoned has hit 0 and found 1.
+  // segment whose check is poisoned has hit 0 and found 1. A segment still in
+  // the matcher when the flush of its QP starts has a stale done.
   task automatic send_segment(logic [9:0] qp, logic [31:0] stag, logic [63:0] to, bit read_last, int length,
-                              bit corrupt, bit hit, bit pass, bit found = 1'b0);
+                              bit corrupt, bit hit, bit pass, bit found = 1'b0, bit stale = 1'b0);
     bytes_t payload;
     bytes_t fpdu;
     segment_t expected;
@@ -637,6 +647,7 @@ module rx_tb;
     expected.good = !corrupt && hit && pass;
     expected.done = hit ? (read_last || !expected.good) : corrupt || (found && read_last);
     expected.done_last = read_last && (hit || found);
+    expected.stale = stale;
     expected.desc_length = length;
     segment_expected.push_back(expected);
     desc_expected.push_back(expected);
@@ -684,6 +695,7 @@ module rx_tb;
     expected.good = 1'b0;
     expected.done = 1'b1;
     expected.done_last = 1'b0;
+    expected.stale = 1'b0;
     expected.desc_length = 1426;
     segment_expected.push_back(expected);
     desc_expected.push_back(expected);
@@ -881,7 +893,7 @@ module rx_tb;
     end
     send_segment(908, 32'hC5, 64'hA010, 1'b1, 500, 1'b0, 1'b1, 1'b0);
     send_segment(909, 32'hC6, 64'hB000, 1'b0, 1426, 1'b1, 1'b1, 1'b1);
-    send_segment(909, 32'hC6, 64'hB000 + 1426, 1'b1, 1426, 1'b0, 1'b0, 1'b0, 1'b1);
+    send_segment(909, 32'hC6, 64'hB000 + 1426, 1'b1, 1426, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1);
     drain();
     u_ord.post(906, 32'h99, 64'h8000, 32'd3000);
     while (u_ord.writes_pending()) begin
