@@ -136,6 +136,7 @@ ci-flow: $(BUILD)/place.odb
 	$(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1; status=$$?; grep "^CI:" $(LOGS)/ci_checks.log; exit $$status
 	! grep "STA-[0-9]*\].*not found" $(LOGS)/ci_checks.log
 	openroad -python -exit scripts/check_floorplan.py
+	SCAN_ENABLE_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_scan_enable.tcl > $(LOGS)/check_scan_enable.log 2>&1; status=$$?; grep "^Scan enable:" $(LOGS)/check_scan_enable.log | tail -4; exit $$status
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early -j $(THREADS)
 
 signoff-ci:

@@ -122,6 +122,15 @@ Closed:
   6 (`errors`), a QP_CONFIG write that raises ORD grants the waiting post
   (`ordering`), and a close marks the QP's segments taken on `rx_` that wait
   for their table check, so the reopened QP never checks them (`reopen`).
+- Commits `2703c33` and `769ce30` carry those marks on to where each FPDU
+  acts: a Read Request or a segment's completion taken on `rx_` before a close
+  changes nothing on the reopened QP (`reopen`, four spoilt-segment cases and
+  a Read Request across a close), and an IRD release waits at most 8 cycles
+  behind other events (`requests`, a request flood). Each case failed on
+  `01c5429`. The unit tests and the message model follow the rule.
+- In shift, `scan_en` is timed against both clocks with the 5 ns scan budget,
+  so every SE pin and clock gate test enable has setup and hold against its
+  own clock, and no `set_max_delay` above the locked 1.185 ns remains.
 - The tree stage's hold report and last legalization see every hold check
   again (`e670759`); the records of the runs whose figure covered only
   scan-in, port and macro pins say so. On the `rtl_16` netlist the stage then
@@ -186,6 +195,14 @@ Closed:
   run, and documents and records, on which the document check passes.
 
 Open (each with its figure in `signoff/pending`):
+- `sundress_rre:constrained:crossings/shift` (and its early row) is a
+  `tool:` row. The check counts the pairing of `scan_en`'s delay on one clock
+  with the other clock's SE pins as a crossing without a bound, although each
+  such pin is timed against the delay on its own clock and only that pairing
+  is cut. `scripts/check_scan_enable.tcl` stands in for it in CI; it passes on
+  the placement of `rtl_22` (30,773 pins) and fails with the `reg_clk` delay
+  left out or with the cut removed. So the design cannot reach SIGNOFF PASS
+  while the command judges the pairing this way.
 - No whole `signoff run` has been made since `signoff_3`, so every routed
   figure in `signoff/pending` is still that run's, of the RTL before
   `733cd59`. On the current flow and RTL the tree stage ends at WNS -36.2 ps
@@ -243,17 +260,9 @@ Open (each with its figure in `signoff/pending`):
   signoff`, is not known.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size`).
-- In shift mode `scan_en` is timed with its 5 ns budget, and its paths into
-  the `reg_clk` chain cross from `clk`. No bound of one core period can hold a
-  path that starts 5 ns late, so they are bounded at the 10 ns shift period,
-  beyond the locked `max_delay_ns` of 1.185 ns (`sundress_rre:sdc:limits/shift`
-  and its early row in `signoff/pending`), and their hold is not timed.
 - The bound of 11 cycles on a drop of `hc_tready` in `doc/interface.rst`
   rests on reasoning over the staging skid, not on a proof; 3 cycles have
   been seen in simulation.
-- A Read Request taken on `rx_` before a close and processed after the
-  reopen is judged against the reopened QP, as the receive stream rule
-  allows, so it can be answered on the new connection.
 - Review weaknesses W3 and W5 are rules for software
   (`doc/design_review.rst`). The control survivor that the staging change
   brought is killed by the `responder` unit test but not by the top-level
@@ -273,7 +282,10 @@ mends in commit `733cd59` (reason: a testbench case of each that failed before
 the mend): a completion carrying the tag of a descriptor not yet taken on
 `hrd_` is dropped with event 6, a QP_CONFIG write that raises ORD grants the
 waiting post, and a close marks the QP's segments taken on `rx_` that still
-wait for their table check. A further
+wait for their table check. Commit `2703c33` carries those marks on to where
+each FPDU acts, so that no FPDU taken on `rx_` before a close acts on the
+reopened QP, and bounds the wait of an IRD release behind other events
+(reason: testbench cases that failed before the mend). A further
 RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
