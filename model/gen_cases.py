@@ -17,7 +17,7 @@ HRDHOLD, EARLY = 19, 20
 # The QP's waiting post must be answered within b cycles
 GRANT_DUE = 21
 
-# Read Requests on closed QPs offered on rx_ at one beat a cycle
+# Read Requests and one-beat segments on closed QPs offered on rx_ at one beat a cycle
 FLOOD = 25
 
 # Register word addresses
@@ -223,19 +223,37 @@ class Case:
         for _ in range(self.in_flight.pop(qp, 0)):
             self.model.response_sent(qp)
 
-    def flood(self, qps, tail):
+    def flood(self, qps, tail, segments=()):
         """Read Requests on the closed QPs in turn, offered at one beat a cycle from the cycle after the
-        next host descriptor is taken until tail cycles after the next request with after_sent."""
-        packets = []
+        next host descriptor is taken until tail cycles after the next request with after_sent.
+        segments lists (position, qp) of one-beat Read Response segments on closed QPs, put into
+        the turn at those positions."""
+        entries = []
         for qp in qps:
             assert not self.model.inbound_request(qp)
             assert self.model.take_events() == [(m.event_word(m.EV_QP_STATE, qp), m.FULL, 0)]
-            packets.append(m.read_request_fpdu(1, 0x0F00_0000 + qp, 0, 64, 0x0E00_0000 + qp, 0))
-        assert len(qps) <= 4
-        packed = sum(qp << (16 * n) for n, qp in enumerate(qps))
-        self.add(FLOOD, a=len(qps), b=m.EV_QP_STATE, c=packed, d=tail)
-        for packet in packets:
-            self.raw(packet)
+            entries.append(m.read_request_fpdu(1, 0x0F00_0000 + qp, 0, 64, 0x0E00_0000 + qp, 0))
+        mask = 0
+        for position, qp in sorted(segments):
+            stag, to, length = 0x0D00_0000 + qp, 0x1000, 32
+            assert self.model.response_segment(qp, stag, to, length, False, True) == (False, None)
+            assert self.model.take_events() == [(m.event_word(m.EV_NO_READ, qp), m.FULL, 0)]
+            self.model.segment_placed(qp, None, False, False)
+            assert not self.model.take_events()
+            fpdu = m.read_response_fpdu(stag, to, m.mem_bytes(stag, to, length), False)
+            assert len(fpdu) <= 64
+            entries.insert(position, (qp, stag, to, length, m.fpdu_crc(fpdu)))
+            mask |= 1 << position
+        assert len(qps) <= 8 and len(entries) <= 32
+        packed = [sum(qp << (16 * n) for n, qp in enumerate(qps[half:half + 4])) for half in (0, 4)]
+        self.add(FLOOD, a=len(entries), b=m.EV_QP_STATE, c=packed[0], d=tail, e=mask, f=packed[1],
+                 g=m.EV_NO_READ if mask else 0)
+        for entry in entries:
+            if isinstance(entry, bytes):
+                self.raw(entry)
+            else:
+                qp, stag, to, length, crc = entry
+                self.add(RXSEG, a=qp, b=stag, c=to, d=length, e=crc)
 
     def raw_packet(self, qp, data, gap=0):
         """A malformed packet, dropped with a bad opcode event."""
@@ -633,6 +651,29 @@ def release_under_flood(case, banks, flooded, distance):
     case.idle()
 
 
+# Two releases queued together. QPs 222 to 229 fall on banks 2, 3, 0, 1, 2, 3, 0, 1, and 223
+# sends a one-beat segment, so the ordering engine takes one event a cycle on the four banks in
+# turn, the segment's lookup in the slot that its beat leaves, and no write buffer fills.
+PAIR = (61, 62)
+PAIR_FLOOD = [222, 224, 225, 226, 227, 228, 229]
+PAIR_SEGMENTS = [(1, 223)]
+
+
+def releases_under_flood(case, distance):
+    first, second = PAIR
+    rule(case, "QPs %d and %d: Read Requests taken %d cycles after each read's FPDU left tx_ are checked "
+               "against the lowered IRD counts, with both releases queued behind requests and segments on "
+               "closed QPs every cycle" % (first, second, distance))
+    case.request(first, 4)
+    case.request(second, 4)
+    case.flood(PAIR_FLOOD, tail=20, segments=PAIR_SEGMENTS)
+    case.sent(first)
+    case.sent(second)
+    case.request(first, 100, after_sent=distance)
+    case.request(second, 100, after_sent=distance)
+    case.idle()
+
+
 def requests(case):
     start(case)
     bank_zero = [0, 4, 8, 12]
@@ -740,6 +781,15 @@ def requests(case):
     for banks, flooded in FLOODS:
         for distance in (8, 1000):
             release_under_flood(case, banks, flooded, distance)
+    rule(case)
+
+    # Two QPs at IRD 1 on different banks, each with a one-FPDU read, so that both sent events
+    # are queued at once. With a host latency of 23 cycles they meet the point of the turn
+    # that leaves them no free slot, so only the release bound lets them through.
+    case.add(HOSTLAT, b=23)
+    for qp in PAIR:
+        case.open_qp(qp, ird=1, ord_limit=1)
+    releases_under_flood(case, 8)
     rule(case)
     case.add(HOSTLAT, b=64)
 

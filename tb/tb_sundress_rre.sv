@@ -35,7 +35,7 @@ module tb_sundress_rre;
   localparam int OP_RULE = 23;
   localparam int OP_CLOSE_CHECK = 24;
 
-  // Read Requests on closed QPs at one beat a cycle
+  // Read Requests and one-beat segments on closed QPs at one beat a cycle
   localparam int OP_FLOOD = 25;
   localparam int REQUEST_BYTES = 52;
 
@@ -485,16 +485,18 @@ module tb_sundress_rre;
   localparam logic [1:0] CHECK_MISMATCH = 2'd1;
   localparam logic [1:0] CHECK_CRC = 2'd2;
 
-  // flood of Read Requests and the request timed against tx_
+  // flood on closed QPs and the requests timed against tx_, events owed by code and QP
   int flood_record = -1;
   bit flood_armed = 1'b0;
   bit flood_on = 1'b0;
   int flood_next = 0;
   longint flood_stop = -1;
-  int flood_owed [1024];
+  int flood_owed [int];
   int flood_events_owed = 0;
   bit rx_flood = 1'b0;
+  bit rx_flood_segment = 1'b0;
   logic [9:0] rx_flood_qp;
+  int rx_flood_code;
   longint tx_sent_cycle [1024];
 
   // core reset of the bench
@@ -531,7 +533,7 @@ module tb_sundress_rre;
     flood_armed = 1'b0;
     flood_on = 1'b0;
     flood_events_owed = 0;
-    foreach (flood_owed[qp]) flood_owed[qp] = 0;
+    flood_owed.delete();
     sq_active = 1'b0;
     hc_beat = 0;
     tx_packet_beats = 0;
@@ -921,6 +923,7 @@ module tb_sundress_rre;
   // events
   task automatic monitor_ev();
     int found = -1;
+    int flood_key;
     if (!(ev_valid && ev_ready)) return;
     for (int i = 0; i < event_expect.size(); i++) begin
       if (((ev_data ^ field_b(event_expect[i])) & field_d(event_expect[i])) == 0) begin
@@ -928,9 +931,9 @@ module tb_sundress_rre;
         break;
       end
     end
-    if (found < 0 && flood_record >= 0 && 32'(ev_data[31:28]) == field_b(flood_record) && ev_data[17:0] == 0
-        && flood_owed[ev_data[27:18]] > 0) begin
-      flood_owed[ev_data[27:18]]--;
+    flood_key = 1024 * int'(ev_data[31:28]) + int'(ev_data[27:18]);
+    if (found < 0 && ev_data[17:0] == 0 && flood_owed.exists(flood_key) && flood_owed[flood_key] > 0) begin
+      flood_owed[flood_key]--;
       flood_events_owed--;
       events_checked++;
       return;
@@ -993,13 +996,30 @@ module tb_sundress_rre;
     return tx_sent_cycle[qp] >= 0 && cycle >= tx_sent_cycle[qp] + longint'(field_e(index)) - 1;
   endfunction
 
+  // A FLOOD record is followed by its entries. Bit n of e marks entry n as an RXSEG record
+  // of a one-beat segment, raising event g. The others are Read Request packets, raising
+  // event b, whose QPs are packed in c and then f in their own order.
   task automatic flood_present();
+    int requests_before = 0;
+    for (int n = 0; n < flood_next; n++) begin
+      if (!field_e(flood_record)[n]) requests_before++;
+    end
     rx_flood = 1'b1;
     rx_active = 1'b1;
     rx_item = flood_record + 1 + flood_next;
     rx_beat = 0;
     rx_beats_total = 1;
-    rx_flood_qp = field_c(flood_record)[16 * flood_next +: 10];
+    rx_flood_segment = field_e(flood_record)[flood_next];
+    if (rx_flood_segment) begin
+      rx_flood_qp = field_a(rx_item)[9:0];
+      rx_flood_code = int'(field_g(flood_record));
+      pl_desc_expect.push_back(rx_item);
+      pl_data_expect.push_back(rx_item);
+    end else begin
+      rx_flood_qp = requests_before < 4 ? field_c(flood_record)[16 * requests_before +: 10]
+                                        : field_f(flood_record)[16 * (requests_before - 4) +: 10];
+      rx_flood_code = int'(field_b(flood_record));
+    end
     flood_next = (flood_next + 1) % int'(field_a(flood_record));
   endtask
 
@@ -1011,7 +1031,7 @@ module tb_sundress_rre;
     logic [63:0] keep;
 
     index = rx_item;
-    if (rx_flood) begin
+    if (rx_flood && !rx_flood_segment) begin
       total = REQUEST_BYTES;
       data = program_text[index];
     end else if (field_op(index) == OP_RXRAW) begin
@@ -1053,7 +1073,7 @@ module tb_sundress_rre;
     rx_active = 1'b0;
     if (rx_flood) begin
       rx_flood = 1'b0;
-      flood_owed[rx_flood_qp]++;
+      flood_owed[1024 * rx_flood_code + int'(rx_flood_qp)]++;
       flood_events_owed++;
       return;
     end
