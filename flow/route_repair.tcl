@@ -15,11 +15,16 @@ proc extract_both {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
-extract_both $build_dir/route.spef
 set ::clock_tree_built 1
 timing_setup
 set_propagated_clock [all_clocks]
 layer_setup
+
+# The resizer needs an estimate for each net that it changes, or it falls back to
+# wire load models (EST-0027). Placement estimates give it one, and the extracted
+# values then replace them on every routed net.
+estimate_parasitics -placement
+extract_both $build_dir/route.spef
 
 set reports $build_dir/reports
 proc timing_summary {file} {
@@ -42,7 +47,6 @@ foreach inst [$block getInsts] {
 
 # Long routed wires break the slew limit first, so slew and capacitance come before
 # the timing repair
-global_route -start_incremental
 repair_electrical
 puts "Route repair: slew and capacitance repaired at [clock format [clock seconds] -format %T]"
 
@@ -73,6 +77,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Route repair: $changed cells changed or added"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# Guides for the nets that lost their wires, so that the reroute can route them. The
+# global router routes only those nets, around the wires of all the others, and that
+# leaves local overflow that its extra iterations do not clear (50 of them took 40
+# minutes on rr_4 and stopped with GRT-0116). The overflow is accepted after two, in
+# 30 seconds on rr_5, and left to the detailed router.
+global_route -allow_congestion -congestion_iterations 2 -verbose \
+  -congestion_report_file $build_dir/reports/congestion_repair.rpt
+puts "Route repair: guides written at [clock format [clock seconds] -format %T]"
 save_stage route_repair
 puts "Route repair: saved at [clock format [clock seconds] -format %T]"

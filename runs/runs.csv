@@ -136,3 +136,10 @@ cts_23,RTL 733cd59 flow 9e427b2,tree stage of rtl_22 with the trim kept to its f
 grt_18,RTL 733cd59 flow 9e427b2,global route stage of cts_23 (no overflow after 12 extra iterations; trim rounds 564 to 612 then 594 to 636 ps with 1000 buffers),,30734,345.87 x 230.58,46.8,-119.3,-49390,-26.1,0,,,42.9,closure_run_i.rst
 grt_rep_4,RTL 733cd59 flow 2d8c7b2,global_route_repair stage on grt_16 (2484 buffers for slew; setup -170.2 to -22.0 ps; 373 hold cells in 81 minutes; 246 slew pins left after the last incremental route),,30734,345.87 x 230.58,46.8,-39.6,-3685,-20.9,,,,119.3,closure_run_i.rst
 grt_rep_5,RTL 733cd59 flow 9e427b2,global_route_repair stage on grt_18 (setup -119.2 to -0.5 ps in 8 minutes; 91 hold cells; 175 slew pins left after the last incremental route),,30734,345.87 x 230.58,46.8,-26.4,-596,-14.2,,,,64.5,closure_run_i.rst
+rtl_23,RTL 2703c33 flow 0c84f4b,placement repair of the first netlist with the close marks (placement -75.4 ps before repair; stopped at the tree stage when the sent queue age changed the RTL),163148,30768,345.87 x 230.58,46.7,0.0,0,12.8,,,,8.3,closure_run_j.rst
+route_6,RTL 733cd59 flow 9e427b2,detailed route of grt_rep_5 at eight threads (first pass 153595 violations in 99 minutes at a peak of 46.6 GB with swapping; stopped in the second pass),,30734,345.87 x 230.58,46.8,,,,,153595,,120,closure_run_j.rst
+rtl_24,RTL 769ce30 flow 0c84f4b,placement repair to the 50 ps margin (placement -55.5 ps and -29.7 ns before repair),162746,30768,345.87 x 230.58,46.7,0.0,0,10.9,,,,8.7,closure_run_j.rst
+cts_24,RTL 769ce30 flow 0c84f4b,tree stage of rtl_24 (setup call -98.2 ps over 428 endpoints; 3156 and 948 hold cells; worst hold into the ORT macro's write data),,30768,345.87 x 230.58,46.7,-29.1,-84,-26.4,,,,32.0,closure_run_j.rst
+grt_19,RTL 769ce30 flow 0c84f4b,global route stage of cts_24 (no overflow; trim rounds 603 to 699 then 677 to 707 ps with 2861 buffers; worst u_tx_egress.skid_valid to the header registers),,30768,345.87 x 230.58,46.7,-234.8,-108101,-25.1,0,,,39.0,closure_run_j.rst
+rr_4,RTL 733cd59 flow 0c84f4b (trial copy),repair after routing on route_6's first pass with placement estimates under the extracted values (no EST-0027; 692 buffers for slew and 321 hold cells; setup left out) and a whole global route for new guides (stopped by GRT-0116 congestion after 40 minutes),,30734,345.87 x 230.58,46.8,-74.5,-46609,-14.3,,153595,,53.7,closure_run_j.rst
+rr_5,RTL 733cd59 flow 0c84f4b (trial copy),as rr_4 with the overflow of the guide route accepted after two extra iterations (15539 nets routed in 30 seconds; overflow 1069 at 7.2% usage; setup left out),,30734,345.87 x 230.58,46.8,-74.5,-46609,-14.3,1069,153595,,13.4,closure_run_j.rst
