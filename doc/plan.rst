@@ -1144,9 +1144,13 @@ only M6 runs east-west, so the upper layers keep less.
 The tree stage repairs timing on placement estimates. The global route's
 wires carry 11 to 43% more capacitance than those (the most on short nets,
 from vias and pin access), and timing is steep in wire load, so a stage of its
-own (``global_route_repair``) repairs slew, capacitance, setup and hold on the
+own (``global_route_repair``) repairs slew, capacitance and setup on the
 global route's parasitics and reroutes the changed nets globally before the
-detailed router starts.
+detailed router starts. Its hold repair runs on placement estimates inside one
+incremental global route, because on the global route's parasitics every
+delay cell it inserts routes its nets again at once. The stage ends with a
+whole global route of the repaired netlist, since an incremental route only
+reroutes the changed nets and can leave overflow that it does not clear.
 
 Detailed routing runs in three stages, each saving its database:
 
@@ -1159,9 +1163,12 @@ Detailed routing runs in three stages, each saving its database:
    * - ``route``
      - detailed route of the repaired global route's guides
    * - ``route_repair``
-     - slew, capacitance, hold and setup repair on the extracted parasitics,
-       legalization, and new guides for every net on a changed cell, whose
-       wires are removed
+     - slew, capacitance, hold and setup repair on the extracted parasitics
+       (with placement estimates for the nets it changes), legalization, and
+       new guides for every net on a changed cell, whose wires are removed.
+       The guide route runs around the other nets' wires, which leave local
+       overflow, so it accepts the overflow after two extra iterations and
+       leaves it to the detailed router
    * - ``reroute``
      - detailed route of those nets, then extraction and timing
 

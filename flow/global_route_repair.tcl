@@ -50,11 +50,25 @@ repair_timing -setup -repair_tns 50
 puts "Global route repair: setup repaired at [clock format [clock seconds] -format %T]"
 
 # Hold keeps the setup guard here. The scan-in pins that it leaves are repaired
-# after routing, on extracted wires.
+# after routing, on extracted wires. Hold is repaired on placement estimates inside
+# one incremental global route, because on the global route's parasitics every delay
+# cell routed its nets again at once (RepairHold::makeHoldDelay calling
+# GlobalRouter::updateDirtyRoutes in a stack sample of grt_rep_6, no progress row in
+# 30 minutes), and grt_rep_4 took 81 minutes for 373 cells.
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+estimate_parasitics -placement
+global_route -start_incremental
 repair_timing -hold -hold_margin 5
 puts "Global route repair: hold repaired at [clock format [clock seconds] -format %T]"
-legalize_routed -congestion_report_file $reports/congestion_repair.rpt
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The incremental routes reroute only the nets that changed, and after the repairs of
+# grt_rep_6 and grt_rep_7 the last one stopped with overflow it could not clear
+# (GRT-0116). A whole global route of the repaired netlist, as in the global route
+# stage, gives the detailed router its guides.
+global_route -congestion_report_file $reports/congestion_repair.rpt -verbose
+puts "Global route repair: guides written at [clock format [clock seconds] -format %T]"
 
 estimate_parasitics -global_routing
 sta::redirect_file_begin $reports/global_route_repair_timing.txt

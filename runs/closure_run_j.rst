@@ -138,6 +138,33 @@ The new layout run
      - -108.1 ns
      - -25.1 ps
 
+The repair stage on ``grt_19`` (``grt_rep_6``) inserted 2,501 buffers in
+894 nets for slew and capacitance and took setup from -132.1 to +0.1 ps in
+14 minutes. Its hold repair on the global route's parasitics then took 62
+minutes for 163 cells (3,760 endpoints from -48.6 ps to +5.0 ps). A stack
+sample during it showed why::
+
+   #4 grt::GlobalRouter::updateDirtyRoutes(bool)
+   #5 est::EstimateParasitics::updateParasitics()
+   #6 rsz::RepairHold::makeHoldDelay(...)
+   #7 rsz::RepairHold::repairEndHold(...)
+
+Every delay cell routes its nets again at once. The stage's last incremental
+global route, after the legalization, then stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Error: global_route_repair.tcl, 57 GRT-0116
+
+A trial copy (``grt_rep_7``) repaired hold on placement estimates inside one
+incremental global route instead: 4 minutes (4,043 endpoints at -67.2 ps to
++5.0 ps on those estimates), and the same GRT-0116 at the end. Both
+incremental routes reroute only the changed nets, and the setup repair's 772
+resized and 56 added or cloned cells left overflow that they could not clear,
+where the same step passed on ``grt_rep_5``. The stage now keeps the hold
+repair on placement estimates, accepts the incremental route's overflow and
+ends with a whole global route of the repaired netlist (``grt_rep_8``). The
+hold that placement estimates miss is left to the repair after routing.
+
 ``rtl_23``, the same flow on the netlist of ``2703c33``, reached placement
 repair (met in 8.3 minutes) and was stopped when ``769ce30`` changed the RTL.
 The tree stage's worst setup path is a completion data input into the staging
@@ -181,6 +208,9 @@ overflow 1,069 at 7.2% usage, and the stage ran through in 13.4 minutes.
 Not run or not checked
 ----------------------
 
+* The repair stage has not yet ended on the new RTL, so there is no
+  database to route. ``grt_rep_8`` was started with the whole global route at
+  the end.
 * No detailed route of the new RTL, no repair after routing, no reroute, no
   whole ``signoff run``. Every routed figure in ``signoff/pending`` is still
   ``signoff_3``'s.

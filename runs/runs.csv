@@ -143,3 +143,5 @@ cts_24,RTL 769ce30 flow 0c84f4b,tree stage of rtl_24 (setup call -98.2 ps over 4
 grt_19,RTL 769ce30 flow 0c84f4b,global route stage of cts_24 (no overflow; trim rounds 603 to 699 then 677 to 707 ps with 2861 buffers; worst u_tx_egress.skid_valid to the header registers),,30768,345.87 x 230.58,46.7,-234.8,-108101,-25.1,0,,,39.0,closure_run_j.rst
 rr_4,RTL 733cd59 flow 0c84f4b (trial copy),repair after routing on route_6's first pass with placement estimates under the extracted values (no EST-0027; 692 buffers for slew and 321 hold cells; setup left out) and a whole global route for new guides (stopped by GRT-0116 congestion after 40 minutes),,30734,345.87 x 230.58,46.8,-74.5,-46609,-14.3,,153595,,53.7,closure_run_j.rst
 rr_5,RTL 733cd59 flow 0c84f4b (trial copy),as rr_4 with the overflow of the guide route accepted after two extra iterations (15539 nets routed in 30 seconds; overflow 1069 at 7.2% usage; setup left out),,30734,345.87 x 230.58,46.8,-74.5,-46609,-14.3,1069,153595,,13.4,closure_run_j.rst
+grt_rep_6,RTL 769ce30 flow 0c84f4b,global_route_repair stage on grt_19 (2501 buffers for slew; setup -132.1 to +0.1 ps in 14 minutes; hold on the global route's parasitics 3760 endpoints at -48.6 ps to +5.0 ps with 163 cells in 62 minutes; the last incremental global route stopped with GRT-0116),,30768,345.87 x 230.58,46.7,,,,,,,105,closure_run_j.rst
+grt_rep_7,RTL 769ce30 flow 0c84f4b with hold on placement estimates (trial copy),as grt_rep_6 with hold repaired on placement estimates inside one incremental global route (4043 endpoints at -67.2 ps to +5.0 ps in 4 minutes); the last incremental global route stopped with GRT-0116,,30768,345.87 x 230.58,46.7,,,,,,,34,closure_run_j.rst

@@ -68,7 +68,12 @@ enables at their tree latency (`98fa2e6`, `2d8c7b2`) and works to a 50 ps
 setup margin for the clock derate (`29d7a01`). Placement repair then ends with
 every setup path at +50.2 ps or more in 6.9 minutes (`rtl_22`), and the tree
 stage takes 28 minutes, against 221 before, and ends at WNS -36.2 ps, TNS
--0.33 ns and hold -4.1 ps (`cts_22`, `runs/closure_run_i.rst`). The earlier runs
+-0.33 ns and hold -4.1 ps (`cts_22`, `runs/closure_run_i.rst`). Commits
+`2703c33` and `769ce30` then changed the RTL again (FPDUs across a close, the
+IRD release bound), and the flow gives each constant load its own tie cell
+and repairs the reset bypass nets (`be46d20`, `0c84f4b`); that RTL is laid
+out from synthesis as `rtl_24`, `cts_24`, `grt_19` and `grt_rep_6`
+(`runs/closure_run_j.rst`). The earlier runs
 of this round are in `runs/closure_run_a.rst`, `runs/closure_run_b.rst`,
 `runs/closure_run_c.rst` and `runs/clock_feed.rst`. SRAM timing rests on the
 kit's typical-only fakeram views, derated 10%, so every timing, power and IR
@@ -76,12 +81,12 @@ figure is an estimate.
 
 | Target | Limit | Last whole sign-off (`signoff_3`) | Since then | Run |
 |---|---|---|---|---|
-| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints (TT: -92.3 ps) | -283.9 ps at global route before the staging change (estimate); with the change and the gate split, -44.5 ps at the end of the tree stage with one setup call (estimate); with the staging row's placement fixed, -0.8 ps after placement repair and -25.5 ps at the end of the tree stage (estimate); -145.2 ps and TNS -102.8 ns at global route with the read data register between the pairs (estimate); on the tree database before repair the global route's wires take -99.1 ps to -292.1 ps, from data-path wires with 11 to 43% more capacitance than estimated (estimate); -201.2 ps and TNS -109.7 ns at global route with the trim routed between rounds, before the repair stage on the global route (estimate); on the current flow and RTL +50.2 ps after placement repair to its margin and -36.2 ps, TNS -0.33 ns at the end of the tree stage and -351.2 ps, TNS -83.8 ns at global route before its repair, where the trim ran away; with the trim fixed -36.1 ps after the tree, -119.3 ps, TNS -49.4 ns at global route and -26.4 ps, TNS -0.60 ns after the repair on it (estimate) | `grt_5`, `cts_13`, `rtl_14`, `cts_15`, `grt_12`, `grt_probe`, `grt_14`, `rtl_22`, `cts_22`, `grt_17`, `cts_23`, `grt_18`, `grt_rep_5` |
-| Hold at SS, TT and FF | slack >= 0 | -73.5, -103.0 and -135.9 ps | -190.9 ps at FF at global route (estimate), behind a gated branch whose trunk wire runs round the staging macros; -4.1 ps at FF at the end of the tree stage and -14.2 ps after the repair on the global route, on the current flow (estimate) | `grt_5`, `cts_22`, `grt_rep_5` |
+| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints (TT: -92.3 ps) | -283.9 ps at global route before the staging change (estimate); with the change and the gate split, -44.5 ps at the end of the tree stage with one setup call (estimate); with the staging row's placement fixed, -0.8 ps after placement repair and -25.5 ps at the end of the tree stage (estimate); -145.2 ps and TNS -102.8 ns at global route with the read data register between the pairs (estimate); on the tree database before repair the global route's wires take -99.1 ps to -292.1 ps, from data-path wires with 11 to 43% more capacitance than estimated (estimate); -201.2 ps and TNS -109.7 ns at global route with the trim routed between rounds, before the repair stage on the global route (estimate); on the current flow and RTL +50.2 ps after placement repair to its margin and -36.2 ps, TNS -0.33 ns at the end of the tree stage and -351.2 ps, TNS -83.8 ns at global route before its repair, where the trim ran away; with the trim fixed -36.1 ps after the tree, -119.3 ps, TNS -49.4 ns at global route and -26.4 ps, TNS -0.60 ns after the repair on it (estimate); on the RTL of `769ce30` -29.1 ps, TNS -0.08 ns after the tree and -234.8 ps, TNS -108.1 ns at global route, and +0.1 ps after the setup call of the repair on it, whose stage then stopped (estimate) | `grt_5`, `cts_13`, `rtl_14`, `cts_15`, `grt_12`, `grt_probe`, `grt_14`, `rtl_22`, `cts_22`, `grt_17`, `cts_23`, `grt_18`, `grt_rep_5`, `cts_24`, `grt_19`, `grt_rep_6` |
+| Hold at SS, TT and FF | slack >= 0 | -73.5, -103.0 and -135.9 ps | -190.9 ps at FF at global route (estimate), behind a gated branch whose trunk wire runs round the staging macros; -4.1 ps at FF at the end of the tree stage and -14.2 ps after the repair on the global route (estimate); on the RTL of `769ce30` -26.4 ps after the tree, into the ORT macro's write data, and -25.1 ps at global route, and +5.0 ps after the hold call of the repair on it (estimate) | `grt_5`, `cts_22`, `grt_rep_5`, `cts_24`, `grt_19`, `grt_rep_6` |
 | Output budget in `func` | slack >= 0 | -95.7 ps into `scan_out[11]` | not measured | |
 | Slew and capacitance | Liberty and SDC limits | 6,488 slew pins at SS, 4 capacitance pins (53.6 fF) | not measured after routing; macro outputs with more than 30 um of wire are now buffered at placement (1,249) | `rtl_12` |
 | Routing overflow | none before detailed routing | 0 | 0 before the staging change; with it, 32,565 after one extra iteration over the staging row (`grt_8`), and on the global placement 41,193 cut to 4,710 after three by the placement fixes (`grt_gpl_1`, `grt_gpl_3`); with a tenth of M5 to M7 kept, 721 after three on the tree database (`grt_cts15_2`) and 428 on the global placement with the read data register between the pairs (`grt_gpl_7`); the stage's global route of `cts_15` with the trunk rule did not converge in 50 extra iterations (`grt_10`), and without it stopped with 235 after 50 (`grt_11`); none after 10 extra iterations on the tree database of `rtl_15` (`grt_12`) | `grt_5`, `grt_8`, `grt_gpl_3`, `grt_cts15_2`, `grt_gpl_7`, `grt_10`, `grt_11`, `grt_12` |
-| Detailed routing | no violation | 62,210 router markers after one pass | 79,408 after the first pass of `grt_12`'s route (70 minutes at eight threads, 47.0 GB peak); stopped in the second pass, resumable | `route_5` |
+| Detailed routing | no violation | 62,210 router markers after one pass | 79,408 after the first pass of `grt_12`'s route (70 minutes at eight threads, 47.0 GB peak); 153,595 after the first pass of `grt_rep_5`'s (99 minutes, 46.6 GB peak, with swapping); both stopped in the second pass | `route_5`, `route_6` |
 | DRC | no rule beyond a stock block's | 13 rules | not run | |
 | LVS | clean | 4,795 shorts | not run | |
 | Static IR drop | 2.5% per rail (17.5 mV), the block's share of 3% | VSS 5.25%, VDD 3.21% | VSS 2.18%, VDD 2.07% with the new grid on the routed database of `signoff_3` (the flow's own estimate, not sign-off) | `ir_7` |
@@ -94,13 +99,13 @@ figure is an estimate.
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | 10 | bench `workload`, `requests` |
 | Pass-through latency | exactly 2 | 2 | 2 | bench `workload`, `passthrough` |
 | SLVT share (own check) | <= 28% of instances | 5.55% | not measured | |
-| Starting utilization (own check) | 46% | 45.7% | 46.8% in the frozen outline | `rtl_18` |
+| Starting utilization (own check) | 46% | 45.7% | 46.7% in the frozen outline | `rtl_24` |
 | Scan shift through every chain (own check) | every chain | 17 of 17 | not run on the new netlist | |
 | Control outputs known after reset, four-state (own check) | every one | 16 of 16 | 16 of 16 on the RTL | CI |
-| Size | cells at most 314,000 (locked); about 50,000 instances estimated | 157,697 cells after synthesis | 163,689 cells after synthesis without resource sharing | `rtl_18` |
+| Size | cells at most 314,000 (locked); about 50,000 instances estimated | 157,697 cells after synthesis | 162,746 cells after synthesis of the RTL of `769ce30` | `rtl_24` |
 | Die area (frozen outline) | 79,750 to 79,751 um2 | 79,751 um2 | 79,751 um2, fixed in the floorplan | `rtl_13` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | function checks of the RTL at `733cd59` |
-| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 98.9%, 97.8% | function checks of the RTL at `733cd59` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | CI's function checks at `72717f1` |
+| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 99.1%, 97.9% | CI's function checks at `72717f1` |
 
 ## State
 
@@ -205,38 +210,35 @@ Open (each with its figure in `signoff/pending`):
   while the command judges the pairing this way.
 - No whole `signoff run` has been made since `signoff_3`, so every routed
   figure in `signoff/pending` is still that run's, of the RTL before
-  `733cd59`. On the current flow and RTL the tree stage ends at WNS -36.2 ps
-  (`cts_22`), and its global route ends with no overflow but at WNS -351.2 ps,
-  TNS -83.8 ns and hold -54.1 ps (`grt_17`). The worst paths there are staging
-  write data registers whose clock comes 240 ps after the register mean,
-  because the stage's branch trim ran away (one branch at 788 ps after its
-  first round, and 7,190 buffers in the next raised the tree by about 190 ps).
-  The trim now keeps its first round's target (`9e427b2`). With it the tree
-  stage ends at -36.1 ps, TNS -0.34 ns and hold -2.8 ps (`cts_23`), and its
-  global route at -119.3 ps, TNS -49.4 ns and hold -26.1 ps with no overflow,
-  the best of the block so far (`grt_18`). The repair stage on it ends at WNS
-  -26.4 ps, TNS -0.60 ns and hold -14.2 ps in 64 minutes, with 175 pins over
-  the slew limit, the worst the core reset mux's `rst_n` and `test_mode`
-  inputs (`grt_rep_5`). That database is the one to route next. Without the
-  placement margin, and with a trim that converged, the same stage gave -170.2
-  ps and -120.8 ns (`grt_16`), and the repair stage on it ended after 119
-  minutes at WNS -39.6 ps, TNS -3.69 ns and hold -20.9 ps, with 246 pins over
-  the slew limit (`grt_rep_4`). The global route's wires carry 11 to 43% more
-  capacitance than the placement estimate (`grt_probe`,
-  `runs/closure_run_g.rst`), so the repair on the global route's parasitics is
-  a stage of its own (`global_route_repair`). With only its legalizations
-  wrapped in an incremental route it no longer stops with `GRT-0228`
-  (`grt_rep_2`), but on the old netlist its setup call printed no progress row
-  in 142 minutes from -261.6 ps and was stopped, (`runs/closure_run_i.rst`).
-  The 5% clock derates cost about 48 ps on every path with little common clock
-  path (insertion about 614 ps), which placement repair now takes as margin.
-  The detailed route of `grt_12` (`route_5`) took all 47 GB of the machine at
-  eight threads and was stopped after its first pass (79,408 violations). The
-  repair after routing ran on a copy of that pass (`rr_3`), with the changed
-  nets timed without wires (`EST-0027`), and `flow/route_repair.tcl` and
-  `flow/eco_repair.tcl` still open an incremental global route around their
-  repairs. Detailed routing to zero violations, the reroute, DRC, LVS, the
-  routed IR drop and the own checks on a routed database are not done.
+  `733cd59`. The RTL of `769ce30` is laid out from synthesis on the flow of
+  `0c84f4b` (`runs/closure_run_j.rst`): 162,746 cells, placement repair met
+  at its 50 ps margin in 8.7 minutes (`rtl_24`), the tree stage ends at WNS
+  -29.1 ps, TNS -0.08 ns and hold -26.4 ps in 32 minutes (`cts_24`), and its
+  global route at -234.8 ps, TNS -108.1 ns and hold -25.1 ps with no overflow
+  (`grt_19`). Its repair stage took setup to +0.1 ps and hold to +5.0 ps but
+  stopped in its last incremental global route with `GRT-0116` (congestion),
+  once with hold repaired on the global route's parasitics (62 minutes for 163
+  cells, `grt_rep_6`) and once on placement estimates (4 minutes,
+  `grt_rep_7`). The stage now ends with a whole global route of the repaired
+  netlist; that run (`grt_rep_8`) had not ended at this commit, so there is no
+  database of the new RTL to route yet. The worst path at global route runs from
+  `u_tx_egress.skid_valid` to the header registers through a NAND2x1 at 501
+  ps of slew. The databases lie in the build folder of this machine only. The
+  previous RTL's best database
+  (`grt_rep_5`: -26.4 ps, TNS -0.60 ns, hold -14.2 ps) was routed for one
+  pass (`route_6`): 153,595 violations in 99 minutes at a peak of 46.6 GB,
+  twice `route_5`'s, mostly end-of-line keep-out, shorts and spacing on M2 to
+  M4, with M7 carrying only 43 mm of 2.24 m of wire; the cause is not found.
+  On that pass the repair after routing no longer times changed nets without
+  wires (no `EST-0027`, `rr_4`), but new guides remain the open step: a whole
+  global route on the routed database ran 40 minutes and stopped with
+  `GRT-0116` (congestion), and the incremental one of `rr_2` and `rr_3`
+  printed nothing for an hour. With the overflow accepted after two extra
+  iterations the guides take 30 seconds (`rr_5`, now in
+  `flow/route_repair.tcl`); no reroute has run on them. `flow/eco_repair.tcl` still opens an
+  incremental global route around its repairs. Detailed routing to zero
+  violations, the reroute, DRC, LVS, the routed IR drop and the own checks on
+  a routed database are not done.
 - Clock tree (`runs/clock_feed.rst`, `runs/closure_run_a.rst`,
   `runs/closure_run_b.rst`, `runs/closure_run_c.rst`): the tree is balanced
   on placement estimates, and at global route the trunk nets whose drivers
@@ -260,6 +262,10 @@ Open (each with its figure in `signoff/pending`):
   signoff`, is not known.
 - The synthesized netlist is about three times the planned 50,000 instances
   (`planned_size`).
+- The sent-queue age of `769ce30` mends a wait of a second queued IRD release
+  that was found by reading the RTL; about 3,000 testbench variants never
+  showed it at the ports on `2703c33`, so its case (`requests`) passes on
+  both. The same-bank request flood passes on `01c5429` too.
 - The bound of 11 cycles on a drop of `hc_tready` in `doc/interface.rst`
   rests on reasoning over the staging skid, not on a proof; 3 cycles have
   been seen in simulation.
@@ -285,7 +291,9 @@ waiting post, and a close marks the QP's segments taken on `rx_` that still
 wait for their table check. Commit `2703c33` carries those marks on to where
 each FPDU acts, so that no FPDU taken on `rx_` before a close acts on the
 reopened QP, and bounds the wait of an IRD release behind other events
-(reason: testbench cases that failed before the mend). A further
+(reason: testbench cases that failed before the mend). Commit `769ce30`
+counts that wait from the sent queue's last empty cycle (reason: a weakness
+found by reading the RTL). A further
 RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
