@@ -362,7 +362,9 @@ on the wire as ``83 92 06 E3``. Computed over a whole FPDU including its CRC
 field, the CRC of a good FPDU is ``0x48674BC7``.
 
 When CONTROL bit 0 is 0 the receive CRC is not checked, so a CRC error is
-neither reported nor counted and the FPDU is treated as good.
+neither reported nor counted and the FPDU is treated as good. An FPDU is
+checked under the value of the bit when its check is made, which can be long
+after its ``rx_`` transfer while ``pl_tready`` is low.
 
 
 Receive stream
@@ -762,7 +764,8 @@ read as 0 and are ignored on write. Counters are 32 bits and wrap.
      - CRC_ERRORS
      - RO
      - 0
-     - FPDUs received with a CRC error while the check is enabled
+     - FPDUs found with a CRC error while the check is enabled. Like
+       RX_FPDUS, an FPDU is counted once it has been checked.
    * - 0x08
      - IRD_SUM
      - RO
