@@ -28,7 +28,7 @@ SDC := constraints/func.sdc constraints/common.sdc
 # Wall time and peak memory of each stage, in $(LOGS)/NAME.time
 TIMED = /usr/bin/time -f "$(1) %e s %M kB" -o $(LOGS)/$(1).time
 
-.PHONY: FORCE stage-times all model cases bench unit formal formal-stray-window unit-no-read unit-close-ack design-json synth floorplan pdn global_place place image early \
+.PHONY: FORCE stage-times all model cases bench unit formal unit-no-read unit-close-ack design-json synth floorplan pdn global_place place image early \
 	check-floorplan ci-flow signoff-ci place_repair cts global_route global_route_repair route route_repair reroute final views views-check views-check-test signoff layout-image clean \
 	kit kit-test kit-extract
 
@@ -237,9 +237,6 @@ formal:
 	bash tests/formal/done_buffer/run.sh
 	bash tests/formal/context_order/run.sh
 	bash tests/formal/hc_ready/run.sh
-
-# Fails on the present RTL, so it stays out of the formal target until the aligner is mended
-formal-stray-window:
 	bash tests/formal/stray_window/run.sh
 
 # Unit tests of review weaknesses W4 and W6

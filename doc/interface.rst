@@ -506,12 +506,14 @@ For the second descriptor of the example (source TO ``0x10592``) the first beat
 has lanes 18 to 63, 21 full beats follow, and the last beat has lanes 0 to 35.
 
 A descriptor is outstanding from its transfer on ``hrd_`` until its completion
-packet has been taken. A completion packet whose tag is not that of the oldest
-outstanding descriptor is taken whole and dropped with event 6 (QP field 0),
-nothing of it is sent, and the oldest descriptor stays outstanding. This holds
-also for the tag of a descriptor that is waiting on ``hrd_`` and has not yet
-been taken. A packet whose length differs from
-its descriptor's is outside this specification.
+packet has been taken. A completion packet is judged at the transfer of its
+first beat on ``hc_``, however long that beat then waits inside the block, and
+a descriptor taken on ``hrd_`` at that same edge is not yet outstanding for it.
+A completion packet whose tag is not that of the oldest descriptor outstanding
+at that transfer is taken whole and dropped with event 6 (QP field 0), nothing
+of it is sent, and the oldest descriptor stays outstanding. This holds also for
+the tag of a descriptor that is waiting on ``hrd_`` and has not yet been taken.
+A packet whose length differs from its descriptor's is outside this specification.
 
 ``hc_tready`` is low during core reset and the sweep, and can drop for up to 11
 cycles in a row while the staging memory is busy.

@@ -16,8 +16,8 @@ module stage_align
   input  logic         hc_tlast,
   input  logic [7:0]   hc_tuser,
 
-  // oldest outstanding descriptor
-  input  logic         desc_valid,
+  // oldest outstanding descriptor, and the count taken on hrd_ and not yet completed
+  input  logic [4:0]   desc_taken,
   input  logic [7:0]   desc_tag,
   input  logic [5:0]   desc_shift,
   input  logic         desc_skip,
@@ -41,10 +41,15 @@ module stage_align
   logic [511:0] in_data;
   logic         in_last;
   logic [7:0]   in_user;
+  logic         in_credit;
   logic         spare_valid;
   logic [511:0] spare_data;
   logic         spare_last;
   logic [7:0]   spare_user;
+  logic         spare_credit;
+  logic         spare_credit_more;
+  logic         credit_now;
+  logic         credit_more;
   logic         in_take;
   logic         in_pop;
   logic         spare_valid_next;
@@ -121,15 +126,23 @@ module stage_align
     .gclk        (spare_clk)
   );
 
+  // Each beat carries its credit from its own hc_ edge, that is, whether a descriptor taken
+  // on hrd_ before that edge is still outstanding. A beat in the spare can see one pop on its
+  // way to the input register, so the spare keeps two levels.
+  assign credit_now = desc_taken > 5'd1 || (desc_taken == 5'd1 && !desc_pop);
+  assign credit_more = desc_taken > 5'd2 || (desc_taken == 5'd2 && !desc_pop);
+
   always_ff @(posedge input_clk) begin
     if (spare_valid) begin
       in_data <= spare_data;
       in_last <= spare_last;
       in_user <= spare_user;
+      in_credit <= desc_pop ? spare_credit_more : spare_credit;
     end else begin
       in_data <= hc_tdata;
       in_last <= hc_tlast;
       in_user <= hc_tuser;
+      in_credit <= credit_now;
     end
   end
 
@@ -137,6 +150,8 @@ module stage_align
     spare_data <= hc_tdata;
     spare_last <= hc_tlast;
     spare_user <= hc_tuser;
+    spare_credit <= credit_now;
+    spare_credit_more <= credit_more;
   end
 
   assign spare_valid_next = !in_load && (spare_valid || in_take);
@@ -150,7 +165,7 @@ module stage_align
   end
 
   // tag check on the first beat of each completion
-  assign in_match = desc_valid && (in_user == desc_tag);
+  assign in_match = in_credit && (in_user == desc_tag);
   assign in_drop = in_dropping || (in_expect_first && !in_match);
   assign rot_load = in_valid && !in_drop && (!rot_valid || rot_pop);
   assign in_pop = rot_load || (in_valid && in_drop);

@@ -121,7 +121,6 @@ module stage_buf
 
   // descriptors taken on hrd_ and not yet completed
   logic [4:0]    taken_count;
-  logic          head_taken;
 
   // aligned beats
   logic                align_valid;
@@ -421,21 +420,15 @@ module stage_buf
     end
   end
 
-  // A descriptor is outstanding only from the edge that takes it on hrd_, not from its grant,
-  // so the tag compare is gated by head_taken rather than desc_count. The flag is registered
-  // to keep the count compare out of the aligner's drop decision, and desc_pop only selects
-  // the next count because it comes late from the aligner.
+  // A descriptor is outstanding only from the edge that takes it on hrd_, not from its grant.
+  // The aligner judges each completion by this count as it stood at the completion's own edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       taken_count <= 5'd0;
-      head_taken <= 1'b0;
-    end else begin
-      if (hrd_take && !desc_pop) begin
-        taken_count <= taken_count + 5'd1;
-      end else if (!hrd_take && desc_pop) begin
-        taken_count <= taken_count - 5'd1;
-      end
-      head_taken <= hrd_take || taken_count > 5'd1 || (taken_count == 5'd1 && !desc_pop);
+    end else if (hrd_take && !desc_pop) begin
+      taken_count <= taken_count + 5'd1;
+    end else if (!hrd_take && desc_pop) begin
+      taken_count <= taken_count - 5'd1;
     end
   end
 
@@ -466,7 +459,7 @@ module stage_buf
     .hc_tdata    (hc_tdata),
     .hc_tlast    (hc_tlast),
     .hc_tuser    (hc_tuser),
-    .desc_valid  (head_taken),
+    .desc_taken  (taken_count),
     .desc_tag    (desc_head.tag),
     .desc_shift  (desc_head.shift),
     .desc_skip   (desc_head.skip),

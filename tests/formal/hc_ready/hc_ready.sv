@@ -11,7 +11,7 @@ module hc_ready
   input  logic                hc_tvalid,
   input  logic                hc_tlast,
   input  logic [7:0]          hc_tuser,
-  input  logic                desc_valid,
+  input  logic                hrd_take,
   input  logic [7:0]          desc_tag,
   input  logic                desc_skip,
   input  logic [5:0]          desc_beats,
@@ -54,7 +54,7 @@ module hc_ready
     .rd_data            (),
     .ev_valid           (),
     .ev_data            (),
-    .formal_desc_valid  (desc_valid),
+    .formal_hrd_take    (hrd_take),
     .formal_desc_tag    (desc_tag),
     .formal_desc_skip   (desc_skip),
     .formal_desc_beats  (desc_beats),
@@ -114,7 +114,6 @@ module hc_ready
 
   // descriptor at the head and completion beat on offer, from the cycle before
   logic       held_desc;
-  logic       desc_valid_before;
   logic [7:0] desc_tag_before;
   logic       desc_skip_before;
   logic [5:0] desc_beats_before;
@@ -124,13 +123,23 @@ module hc_ready
 
   always_ff @(posedge clk) begin
     held_desc <= !rst && !desc_pop;
-    desc_valid_before <= desc_valid;
     desc_tag_before <= desc_tag;
     desc_skip_before <= desc_skip;
     desc_beats_before <= desc_beats;
     offered <= !rst && hc_tvalid && !hc_tready;
     offered_last <= hc_tlast;
     offered_user <= hc_tuser;
+  end
+
+  // descriptors taken on hrd_ and not yet popped
+  logic [4:0] outstanding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= 5'd0;
+    end else begin
+      outstanding <= outstanding + 5'(hrd_take) - 5'(desc_pop);
+    end
   end
 
   // consecutive cycles with hc_tready low after the sweep
@@ -162,9 +171,12 @@ module hc_ready
       if (held_desc) begin
         assume (desc_tag == desc_tag_before && desc_skip == desc_skip_before
                 && desc_beats == desc_beats_before);
-        assume (desc_valid || !desc_valid_before);
       end
       assume (desc_beats != 6'd0 && desc_beats <= 6'd33);
+
+      // hrd_ takes a descriptor in any cycle out of reset and the sweep, with at most 16
+      // outstanding
+      assume (!hrd_take || (!rst && !init_busy && outstanding < 5'd16));
 
       // Staging reads come from a context and stay in one bank for at most READ_RUN cycles in
       // a row. Four contexts can offer five (specification, Memories), and we allow six.

@@ -34,9 +34,10 @@ def replace(text, old, new):
     return text.replace(old, new)
 
 
-# The head descriptor, the bank of each aligned beat and the bank of each read become ports.
+# The head descriptor's fields, its hrd_ take, the bank of each aligned beat and the bank of
+# each read become ports. taken_count stays as it is, fed by the free take.
 PORTS = """  output logic [31:0]             ev_data,
-  input  logic                    formal_desc_valid,
+  input  logic                    formal_hrd_take,
   input  logic [7:0]              formal_desc_tag,
   input  logic                    formal_desc_skip,
   input  logic [5:0]              formal_desc_beats,
@@ -104,11 +105,12 @@ def main():
         shutil.copy(here / "bank_order.sv", out / "bank_order.sv")
     else:
         buffer = replace(buffer, "  output logic [31:0]             ev_data\n);", PORTS)
-        for field, source in (("valid", "head_taken"), ("tag", "desc_head.tag"),
+        for field, source in (("tag", "desc_head.tag"),
                               ("skip", "desc_head.skip"), ("beats", "desc_head.beats")):
             buffer = re.sub(r"(\.desc_%s\s*)\(%s\)" % (field, re.escape(source)),
                             r"\1(formal_desc_%s)" % field, buffer)
             assert "formal_desc_%s)" % field in buffer, field
+        buffer = replace(buffer, "  assign hrd_take = hrd_valid && hrd_ready;", "  assign hrd_take = formal_hrd_take;")
         buffer = replace(buffer, "        rd_bank = read_bank[index];", "        rd_bank = formal_read_bank;")
         buffer = replace(buffer, "align_ctx, align_place[0], align_block",
                          "align_ctx, formal_write_bank, align_block")

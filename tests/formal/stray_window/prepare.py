@@ -15,8 +15,8 @@ spec.loader.exec_module(hc_ready)
 ungate = hc_ready.ungate
 replace = hc_ready.replace
 
-# The head descriptor, its hrd_ take and the staging reads become ports. head_taken and
-# taken_count stay as they are, fed by the free take.
+# The head descriptor, its hrd_ take and the staging reads become ports. taken_count stays as
+# it is, fed by the free take.
 PORTS = """  output logic [31:0]             ev_data,
   input  logic                    formal_hrd_take,
   input  logic [7:0]              formal_desc_tag,

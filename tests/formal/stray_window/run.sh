@@ -12,7 +12,7 @@ cp tests/formal/stray_window/stray_window.sby "$build/"
 
 cd "$build"
 status=0
-for task in window same_edge reach; do
+for task in window prove reach; do
   sby -f stray_window.sby $task >$task.log 2>&1
   if [ $? -ne 0 ]; then
     echo "FAIL: $task did not pass"
@@ -21,11 +21,11 @@ for task in window same_edge reach; do
 done
 cd ../../..
 
-for task in window same_edge reach; do
+for task in window prove reach; do
   grep -E "failed assertion|reached cover|DONE" "$build/$task.log"
 done
 if [ $status -ne 0 ]; then
-  echo "FAIL: known failing check of the present RTL, which matches a completion against a descriptor taken on hrd_ after the completion's first beat"
+  echo "FAIL: a completion is matched against a descriptor not outstanding at its first beat, or a genuine one is not matched"
   exit 1
 fi
-echo "PASS: a first beat taken before its descriptor is dropped and raises event 6, to depth 40"
+echo "PASS: a first beat is matched exactly when its descriptor was taken before it, proved with PDR"

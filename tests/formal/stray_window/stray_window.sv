@@ -2,7 +2,6 @@
 module stray_window
   import sundress_pkg::*;
 #(
-  parameter bit SAME_EDGE = 1'b0,
   parameter int READ_RUN = 6
 ) (
   input  logic                clk,
@@ -207,21 +206,24 @@ module stray_window
   end
 
   // One first beat, chosen by the solver, is followed through the spare and input registers.
-  // Its credit counts the descriptors that were taken on hrd_ before its own hc_ edge (or at
-  // it, with SAME_EDGE) and have not been popped since. With no credit left, the head it
-  // meets was not outstanding when the beat was taken.
+  // Its credit counts the descriptors that were taken on hrd_ before its own hc_ edge (not at
+  // it) and have not been popped since. With no credit left, the head it meets was not
+  // outstanding when the beat was taken. With credit, the head was.
   logic       watching;
   logic       watch_in;
+  logic [7:0] watch_tag;
   logic [4:0] credit;
   logic [4:0] credit_start;
   logic       arm;
   logic       unowned;
+  logic       owned;
   logic       stray_due;
   logic       event_due;
 
   assign arm = !rst && !watching && watch && hc_take && hc_first;
-  assign credit_start = outstanding + 5'(SAME_EDGE && hrd_take);
+  assign credit_start = outstanding;
   assign unowned = watching && watch_in && credit == 5'd0;
+  assign owned = watching && watch_in && credit != 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,6 +231,7 @@ module stray_window
     end else if (arm) begin
       watching <= 1'b1;
       watch_in <= in_load;
+      watch_tag <= hc_tuser;
       credit <= credit_start - 5'(desc_pop && credit_start != 5'd0);
     end else if (watching) begin
       watching <= !(watch_in && in_load);
@@ -299,6 +302,11 @@ module stray_window
       end
       if (event_due) begin
         assert (ev_valid);
+      end
+
+      // A first beat taken after its head descriptor is matched when the tags agree.
+      if (owned && watch_tag == desc_tag) begin
+        assert (in_match);
       end
     end
   end
