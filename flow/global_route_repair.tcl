@@ -87,4 +87,72 @@ sta::redirect_file_end
 report_wns
 report_tns
 report_worst_slack -min
+
+# Guides for the detailed router. On the incremental route's guides its first pass
+# left twice the violations of a whole route's (route_8 against route_5), and a whole
+# route moves the clock nets off their trimmed wires (grt_rep_10). So the data nets get
+# the guides of a whole global route, and the clock nets keep the ones they have now.
+# The timing above is that of the incremental route.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach name {clk reg_clk} {
+    lappend queue [[$block findBTerm $name] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[info exists seen([$net getName])]} continue
+    set seen([$net getName]) 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]
+          && ![string match {ICG*} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set clock_nets [clock_tree_nets]
+set kept_guides 0
+foreach net $clock_nets {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set clock_guides([$net getName]) $guides
+  incr kept_guides [llength $guides]
+}
+if {$kept_guides == 0} {
+  error "Global route repair: the clock nets have no guides to keep"
+}
+
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_guides.rpt
+
+foreach net $clock_nets {
+  $net clearGuides
+  foreach guide $clock_guides([$net getName]) {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    # dbGuide::create stops on a null via layer
+    if {$via_layer eq "NULL"} {
+      set via_layer $layer
+    }
+    set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $made setIsJumper $jumper
+    $made setIsConnectedToTerm $to_term
+  }
+}
+puts "Global route repair: [llength $clock_nets] clock nets keep $kept_guides guides, data nets on a whole global route"
+
 save_stage global_route_repair
