@@ -281,6 +281,15 @@ class Case:
         self.model.events.append((m.event_word(m.EV_STRAY_COMPLETION, 0), m.FULL, 0))
         self.events()
 
+    def timed_early_completion(self, same_edge, stag=0x7100_0000):
+        """A completion with the tag of the descriptor held on hrd_, sent right behind the
+        completions still owed, which go back to back once the last of them is due. hrd_ takes
+        that descriptor one edge after the packet's last beat, or with same_edge at the edge
+        of its first beat."""
+        self.add(EARLY, flags=4 | (8 if same_edge else 0), b=stag, d=1)
+        self.model.events.append((m.event_word(m.EV_STRAY_COMPLETION, 0), m.FULL, 0))
+        self.events()
+
     def early_check(self):
         self.add(EARLY, flags=1)
 
@@ -996,6 +1005,12 @@ def errors(case):
     case.release_descriptors()
     case.idle()
 
+    # Then right behind the owed completions of the read, while the block is still busy with
+    # them. Whether the packet waits inside the block depends on state that the ports do not
+    # show, so we sweep MULPDU, the descriptors taken before the hold, the source TO lane, the
+    # host latency and tx_tready over many rounds.
+    early_rounds(case)
+
     # The QP and the host side go on as usual
     case.add(HOSTLAT, b=64)
     case.request(274, 2000)
@@ -1004,6 +1019,47 @@ def errors(case):
     case.fence(274)
     case.idle()
     case.qp_state(274)
+
+
+# MULPDU of the timed rounds: 64 to 96 in steps of 4, and the values below 71 that are not
+# multiples of 4, which give the shortest FPDUs (72 and 76 bytes)
+EARLY_MULPDUS = list(range(64, 97, 4)) + [65, 66, 67, 69, 70]
+
+
+def early_round(case, number, mulpdu, taken, src_to, size, latency, tx_low, same_edge):
+    timing = "at the edge that takes its descriptor" if same_edge else "one edge before its descriptor is taken"
+    rule(case, "QP 274 round %d (MULPDU %d, %d descriptors before the hold, source TO lane %d, host latency %d, "
+               "tx_tready low %d%%): a completion with the tag of the held descriptor, sent right behind the "
+               "owed ones and taken on hc_ %s, is dropped with event 6"
+               % (number, mulpdu, taken, src_to % 64, latency, tx_low, timing))
+    case.set_mulpdu(mulpdu)
+    case.add(HOSTLAT, b=latency)
+    case.ready(TX, tx_low)
+    case.hold_descriptors(taken)
+    case.request(274, size, src_to=src_to)
+    case.timed_early_completion(same_edge)
+    case.idle()
+    case.early_check()
+
+
+def early_rounds(case):
+    # In round 0 the descriptors start at lanes 22, 13 and 4, so the early packet is one beat
+    # behind two completions of two beats.
+    early_round(case, 0, 69, 2, 0x8E456, 2881, 20, 30, False)
+    number = 1
+    for same_edge in (False, True):
+        for mulpdu in EARLY_MULPDUS:
+            payload = mulpdu - m.TAGGED_HEADER
+            for taken in range(2, 9):
+                for tx_low in (0, 30):
+                    size = case.random.randrange((taken + 2) * payload, (taken + 6) * payload)
+                    src_to = case.random.randrange(1 << 40)
+                    latency = case.random.choice((20, 48))
+                    early_round(case, number, mulpdu, taken, src_to, size, latency, tx_low, same_edge)
+                    number += 1
+    rule(case)
+    case.ready(TX, 0)
+    case.set_mulpdu(m.MULPDU_RESET)
 
 
 def reset_core(case):

@@ -39,7 +39,7 @@ module tb_sundress_rre;
   localparam int OP_FLOOD = 25;
   localparam int REQUEST_BYTES = 52;
 
-  localparam int PROGRAM_SIZE = 8192;
+  localparam int PROGRAM_SIZE = 16384;
   localparam int POSTS = 4096;
   localparam int MAX_CYCLES = 400000;
   localparam int INIT_SWEEP = 256;
@@ -172,7 +172,11 @@ module tb_sundress_rre;
   assign hc_tvalid = hc_valid_q & rst_n;
   assign sq_req_valid = sq_valid_q & rst_n;
   assign tx_tready = tx_ready_q & rst_n;
-  assign hrd_ready = hrd_ready_q & rst_n;
+  // For a completion timed to the same edge as its descriptor, the host raises hrd_ready with
+  // the early packet's first beat and hc_tready, so hrd_ takes the held descriptor exactly at
+  // that hc_ transfer. hc_tready comes from a register in the block, so this makes no loop.
+  bit           hrd_with_early = 1'b0;
+  assign hrd_ready = (hrd_ready_q | hrd_with_early & hc_tvalid & hc_tready) & rst_n;
   assign pl_desc_ready = pl_desc_ready_q & rst_n;
   // The placement engine may also hold the last beat of every segment, which it does by
   // looking at pl_tlast in the same cycle, as AXI allows a ready to depend on valid.
@@ -737,8 +741,11 @@ module tb_sundress_rre;
       descriptor_expect.delete(found);
     end
     descriptors_checked++;
+    // An early packet with this tag may still be on hc_ when its descriptor is taken.
     foreach (host_jobs[i]) begin
-      if (host_jobs[i].tag == tag) fail($sformatf("descriptor tag %h reused while outstanding", tag));
+      if (host_jobs[i].tag == tag && !is_early_job(host_jobs[i])) begin
+        fail($sformatf("descriptor tag %h reused while outstanding", tag));
+      end
     end
 
     if (request_take.exists(stag)) begin
@@ -1248,6 +1255,18 @@ module tb_sundress_rre;
   // Descriptors that hrd_ still takes before hrd_ready is held low, -1 for no hold
   int hrd_budget = -1;
 
+  // early completion timed against the held descriptor
+  bit early_timed = 1'b0;
+  bit early_same_edge = 1'b0;
+  bit hrd_release = 1'b0;
+  longint early_first_edge = -1;
+  longint early_last_edge = -1;
+  longint early_hrd_edge = -1;
+
+  function automatic bit is_early_job(input host_job_t job);
+    return early_sent && job.stag == early_stag && job.to == early_to;
+  endfunction
+
   task automatic monitor_early();
     int ulpdu;
     int payload;
@@ -1269,31 +1288,94 @@ module tb_sundress_rre;
       if (seen == mem_byte(early_stag, early_to + 64'(i))) alike++;
     end
     if (2 * alike > payload) begin
-      fail($sformatf("FPDU on QP %0d carries the completion with tag %h that came before its descriptor was taken on hrd_",
+      fail($sformatf("FPDU on QP %0d carries the completion with tag %h that was taken on hc_ before its descriptor was outstanding",
                      tx_packet_qp, early_tag));
     end
   endtask
 
+  // Timed one edge after the packet, the hold ends at the edge that takes its last beat and
+  // hrd_ready is high for the next edge. Timed to the same edge, it ends at the first beat,
+  // for which hrd_with_early has raised hrd_ready. A descriptor taken at any other edge means
+  // the bench could not arrange the case.
+  task automatic monitor_timed_early();
+    longint wanted;
+    string timing;
+    if (!early_timed) return;
+    if (hc_tvalid && hc_tready && host_jobs.size() > 0 && is_early_job(host_jobs[0])) begin
+      if (hc_beat == 0) early_first_edge = cycle;
+      if (early_same_edge && hc_beat == 0) hrd_budget = -1;
+      if (hc_tlast) begin
+        early_last_edge = cycle;
+        if (!early_same_edge) begin
+          hrd_budget = -1;
+          hrd_release = 1'b1;
+        end
+      end
+    end
+
+    if (!(hrd_valid && hrd_ready) || early_hrd_edge >= 0) return;
+    early_hrd_edge = cycle;
+    wanted = early_same_edge ? early_first_edge : early_last_edge < 0 ? -1 : early_last_edge + 1;
+    timing = early_same_edge ? "at the first beat" : "one edge after the last beat";
+    if (hrd_data[127:120] != early_tag || cycle != wanted) begin
+      fail($sformatf("descriptor with tag %h taken on hrd_ at cycle %0d, not %s of the early completion with tag %h (first beat at %0d, last at %0d), so the case was not arranged",
+                     hrd_data[127:120], cycle, timing, early_tag, early_first_edge, early_last_edge));
+    end
+  endtask
+
   task automatic hold_hrd_ready();
-    if (hrd_budget == 0) hrd_ready_q <= 1'b0;
+    if (hrd_release) begin
+      hrd_ready_q <= 1'b1;
+    end else if (hrd_budget == 0) begin
+      hrd_ready_q <= 1'b0;
+    end
+    hrd_release = 1'b0;
+    hrd_with_early <= early_timed && early_same_edge && hrd_budget == 0 && host_jobs.size() > 0
+                      && is_early_job(host_jobs[0]) && hc_beat == 0;
   endtask
 
   // The early packet has the length and address of the descriptor waiting on hrd_ but data
   // of its own. With flags bit 1 it goes after every completion owed, else ahead of them.
+  // With bit 2 it is queued right behind the completions owed, which the host holds back
+  // until the last of them is due, so that all of them leave back to back. hrd_ then takes
+  // the held descriptor one edge after the packet's last beat, or with bit 3 at the edge of
+  // its first beat.
   task automatic send_early();
     host_job_t job;
     bit after_owed;
+    bit timed;
+    logic [63:0] last_due;
     if (early_record < 0 || !rst_n) return;
     if (hrd_budget != 0 || hrd_stalled < int'(field_d(early_record))) return;
-    if (hc_valid_q || hc_beat != 0) return;
+    timed = field_flags(early_record)[2];
     after_owed = field_flags(early_record)[1];
-    if (after_owed ? host_jobs.size() != 0 : host_jobs.size() == 0) return;
+    if (!timed) begin
+      if (hc_valid_q || hc_beat != 0) return;
+      if (after_owed ? host_jobs.size() != 0 : host_jobs.size() == 0) return;
+    end else if (host_jobs.size() == 0) begin
+      fail($sformatf("every completion owed had been taken on hc_ before the descriptor with tag %h was held, so its early completion cannot follow them",
+                     hrd_data[127:120]));
+    end
+    // A completion already on hc_ keeps its time.
+    if (timed && host_jobs.size() > 0) begin
+      last_due = host_jobs[host_jobs.size() - 1].due;
+      for (int i = hc_valid_q || hc_beat != 0 ? 1 : 0; i < host_jobs.size(); i++) host_jobs[i].due = last_due;
+    end
     job.tag = hrd_data[127:120];
     job.stag = field_b(early_record);
     job.to = hrd_data[63:0];
     job.length = 32'(hrd_data[111:96]);
     job.due = 64'(cycle);
-    host_jobs.push_front(job);
+    if (timed) begin
+      host_jobs.push_back(job);
+    end else begin
+      host_jobs.push_front(job);
+    end
+    early_timed = timed;
+    early_same_edge = field_flags(early_record)[3];
+    early_first_edge = -1;
+    early_last_edge = -1;
+    early_hrd_edge = -1;
     early_tag = job.tag;
     early_stag = job.stag;
     early_to = job.to;
@@ -1326,9 +1408,13 @@ module tb_sundress_rre;
       end
     end
     if (early_events == early_events_before) begin
-      fail($sformatf("completion with tag %h came before its descriptor was taken on hrd_ and gave no event 6",
+      fail($sformatf("completion with tag %h came before its descriptor was outstanding and gave no event 6",
                      early_tag));
     end
+    if (early_timed && early_hrd_edge < 0) begin
+      fail($sformatf("descriptor with tag %h was never taken on hrd_ after its early completion", early_tag));
+    end
+    early_timed = 1'b0;
   endtask
 
   // Monitors see the values before the edge, then every partner drives its next values.
@@ -1345,6 +1431,7 @@ module tb_sundress_rre;
       monitor_sq_rel();
       monitor_ev();
       monitor_early();
+      monitor_timed_early();
     end
     monitor_pwb();
     check_staging_room();
