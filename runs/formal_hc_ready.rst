@@ -51,6 +51,10 @@ below, each written beside its ``assume`` in ``hc_ready.sv``.
    * - ``hc_tvalid``, ``hc_tuser`` and ``hc_tlast`` are held until the
        transfer, and tag and length are otherwise free (strays included)
      - Ports and registers, Conventions and Host read completions
+   * - ``hrd_`` takes a descriptor in any cycle out of reset and the sweep,
+       with at most 16 outstanding (since ``0307dbd``, which gates the tag
+       compare by ``taken_count``; before it ``head_taken`` was free)
+     - Ports and registers, Host read descriptors
    * - The head descriptor changes only when the aligner pops it, and it has
        1 to 33 beats
      - Ports and registers, Host read completions and Host read descriptors
@@ -189,3 +193,8 @@ the staging write path change). Run by hand on a copy with that fault, the
 longest drop is 11 cycles with five reads of a bank in a row and 13 with six,
 two more than the design in each case. So the mutant stays inside the 11
 cycles only while the read rule holds without margin.
+
+On ``0307dbd``, with ``hrd_`` takes free in place of ``head_taken``, the
+check was run again: ``prove``, ``prove_five`` and ``order`` pass, and
+``below``, ``below_five`` and ``broken`` fail at steps 25, 23 and 19, in
+about 15 s together.

@@ -6,9 +6,10 @@ descriptor outstanding from its transfer on ``hrd_`` until its completion has
 been taken. A completion whose tag is not that of the oldest outstanding
 descriptor is dropped whole with event 6, and this holds also for the tag of a
 descriptor still waiting on ``hrd_``. The aligner does not follow that rule
-when its input skid is blocked, and ``tests/formal/stray_window`` shows it. The
-check fails on the present RTL, so it runs as ``make formal-stray-window`` and
-not in ``make formal``.
+when its input skid is blocked, and ``tests/formal/stray_window`` shows it.
+The sections up to Result are of the RTL before ``0307dbd``, on which the
+check failed and ran as a listed miss. The mend and the check's result on it
+follow in Mend.
 
 The window
 ----------
@@ -160,3 +161,49 @@ tags distinct within a run. Lengths come in four classes by tag, and the tag
 on later beats of a completion is free. The check follows one first beat per
 trace. Whether a take at the beat's own edge counts as outstanding is our
 reading, and the interface document should state it.
+
+Mend
+----
+
+``0307dbd`` gives each beat a credit at its own ``hc_`` edge: whether a
+descriptor taken on ``hrd_`` before that edge is still outstanding
+(``taken_count`` less the pop of that edge). The spare keeps two levels of it,
+because its beat can see one pop on the way to the input register, and the tag
+compare is gated by the credit in place of ``head_taken``. Host read
+completions now says that a completion is judged at the transfer of its first
+beat and that a descriptor taken at that same edge is not yet outstanding, so
+the check keeps only that reading (the ``SAME_EDGE`` parameter and its task are
+gone). It also gained the converse: a watched beat with credit whose tag
+equals the head's must be matched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 22 12
+
+   * - Task
+     - Property
+     - Engine
+     - Result on ``0307dbd``
+     - Run time
+   * - ``window``
+     - dropped without credit, matched with credit and the right tag
+     - bmc3, depth 40
+     - passes
+     - 65 s
+   * - ``prove``
+     - the same, unbounded
+     - abc pdr
+     - proved
+     - 46 s
+   * - ``reach``
+     - a watched beat is matched with its own descriptor
+     - smtbmc yices
+     - reached at step 4
+     - 3 s
+
+On the RTL of ``9de70eb`` the new ``window`` fails at step 4 (the same-edge
+take), and on a copy of the mended RTL whose compare never matches it fails at
+step 4 on the converse. The check now runs in ``make formal`` and in CI as
+``stray_window``, no longer a listed miss. The testbench's ``errors`` run has
+393 timed rounds of the same case (see the testbench's own document), of which
+208 fail on ``9de70eb`` and none on ``0307dbd``.
