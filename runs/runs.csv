@@ -153,3 +153,8 @@ grt_rep_10,RTL 769ce30 flow f2b273a,global_route_repair stage on grt_19 (setup -
 route_7,RTL 769ce30 flow f2b273a,detailed route of grt_rep_10 at eight threads (stopped at 40% of its first pass after 25 minutes and 35.7 GB with 19415 violations so far once grt_trial_c showed the clock kept),,30768,345.87 x 230.58,46.7,,,,,,,26,closure_run_k.rst
 grt_trial_c,RTL 769ce30 flow f2b273a without its final whole global route,global_route_repair stage ending with the incremental route and its overflow accepted (4 on M2; clock nets keep their trimmed wires; 176 slew pins); its database is installed as the stage result,,30768,345.87 x 230.58,46.7,-68.0,-28745,-43.9,4,,,46,closure_run_k.rst
 route_8,RTL 769ce30 flow b93b06d,detailed route of the repair stage's incremental guides at eight threads (first pass 158370 violations in 98 minutes at a peak of 47.8 GB; M2 eolKeepOut 33633 and shorts 22677; M7 carries 46 mm of 2.28 m; stopped early in its second pass with the first pass saved),,30768,345.87 x 230.58,46.7,,,,4,158370,,98,closure_run_k.rst
+rtl_25,RTL 0307dbd flow f6ce603,placement repair to the 50 ps margin (placement -52.8 ps and -41.3 ns before repair; synthesis to placement repair in 22 minutes),162518,30770,345.87 x 230.58,46.7,0.0,0,11.9,,,,22.3,closure_run_l.rst
+cts_25,RTL 0307dbd flow f6ce603,tree stage of rtl_25 (branch means 498 to 657 ps then 639 to 655 ps with 3649 trim buffers; 4768 and 929 hold buffers),,30770,345.87 x 230.58,46.7,-47.4,-127,-12.6,,,,19.2,closure_run_l.rst
+grt_20,RTL 0307dbd flow f6ce603,global route stage of cts_25 (no overflow; M2 50.7% and M7 7.0%; trim rounds 615 to 668 then 650 to 693 ps with 1073 buffers; worst u_tx_egress.header[73]),,30770,345.87 x 230.58,46.7,-135.6,-95362,-28.6,0,,,22.3,closure_run_l.rst
+grt_rep_11,RTL 0307dbd flow f6ce603,global_route_repair stage on grt_20 (2418 buffers for slew; setup and one hold buffer on its incremental route with no overflow; then a whole global route for the data nets' guides with no overflow while 10217 clock nets keep 214851 guides; worst hc_tdata[118] into the aligner's spare register behind three hold cells),,30770,345.87 x 230.58,46.7,-74.1,-5457,-20.6,0,,,46.8,closure_run_l.rst
+route_9,RTL 0307dbd flow f6ce603,detailed route of grt_rep_11 at eight threads (first pass 85047 violations in 36 minutes at a peak of 47.8 GB with 5 GB swapped; M2 eolKeepOut 21300 and shorts 9272),,30770,345.87 x 230.58,46.7,,,,0,85047,,42,closure_run_l.rst

@@ -21,47 +21,48 @@ along the south edge, and the pass-through bus on M7 in the channel at x 40 to
 80 um. `make layout-image` draws it from `build/sundress_rre/final.gds`.
 
 **The block is not signed off.** The last whole `signoff run` (`signoff_3`,
-commit `14ad307`, RTL before three later rounds of mends) ended in SIGNOFF
-FAIL with every check reported. The present RTL (`769ce30`) is laid out from
-synthesis through the first pass of its detailed route (`route_8`), and it
-has not been through a whole `signoff run`.
+commit `14ad307`, RTL before four later rounds of mends) ended in SIGNOFF
+FAIL with every check reported, and that is the last finished layout. The
+present RTL (`0307dbd`) is laid out from synthesis into the detailed route
+(`route_9`), and it has not been through a whole `signoff run`.
 Every miss is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run that made them; `runs/runs.csv` has every run and
 `runs/` its records. The middle column is `signoff_3`. The right column is the
-present RTL on the flow of commit `b93b06d`, at the latest stage that
+present RTL on the flow of commit `f6ce603`, at the latest stage that
 measures the target. Timing before routing rests on wire estimates, and every
 timing, power and IR figure rests on the kit's typical-only SRAM views derated
 10%, so all of them are estimates.
 
-| Target | Limit | `signoff_3` | RTL `769ce30` | Run |
+| Target | Limit | `signoff_3` | RTL `0307dbd` | Run |
 |---|---|---|---|---|
-| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints | -68.0 ps, TNS -28.7 ns on the guides for detailed routing, after a repair to +0.1 ps on the global route before it (estimate) | `grt_trial_c` |
-| Hold at SS, TT and FF | slack >= 0 | -73.5, -103.0 and -135.9 ps | -43.9 ps, the worst of SS and FF, on the guides for detailed routing, after a repair to +5.0 ps on placement estimates (estimate) | `grt_trial_c` |
-| Output budget in `func` | slack >= 0 | -95.7 ps into `scan_out[11]` | not reported separately; -67.4 ps into `scan_out[11]` on the whole-route guides (estimate) | `grt_rep_10` |
-| Slew and capacitance | Liberty and SDC limits | 6,488 slew pins at SS, 4 capacitance pins | 176 slew pins, no capacitance pin, on the guides for detailed routing (estimate) | `grt_trial_c` |
-| Routing overflow | none before detailed routing | 0 | 4 edges on M2, accepted to keep the clock trim (a whole global route gives 0 and undoes it) | `grt_trial_c`, `grt_rep_10` |
-| Detailed routing | no violation | 62,210 router markers after one pass | 158,370 after the first pass on the repair stage's incremental guides, as many as on the old RTL's (`route_6`, 153,595) and twice the whole route's (`route_5`, 79,408) | `route_8` |
+| Setup at SS with OCV | slack >= 0 | -458.9 ps, 7,169 endpoints | -74.1 ps, TNS -5.5 ns after the repair stage on its incremental global route, worst `hc_tdata[118]` into the aligner's spare register (estimate) | `grt_rep_11` |
+| Hold at SS, TT and FF | slack >= 0 | -73.5, -103.0 and -135.9 ps | -20.6 ps, the worst of SS and FF, after the repair stage (estimate) | `grt_rep_11` |
+| Output budget in `func` | slack >= 0 | -95.7 ps into `scan_out[11]` | not reported separately | |
+| `scan_en` in `shift` at SS and FF | slack >= 0 | not timed (held constant) | no routed result; timed on placements only by `scripts/check_scan_enable.tcl` | CI |
+| Slew and capacitance | Liberty and SDC limits | 6,488 slew pins at SS, 4 capacitance pins | 210 slew pins, no capacitance pin, after the repair stage (estimate) | `grt_rep_11` |
+| Routing overflow | none before detailed routing | 0 | 0, both on the repair stage's incremental route and on the whole route that gives the data nets their guides | `grt_rep_11` |
+| Detailed routing | no violation | 62,210 router markers after one pass | 85,047 after the first pass, against 158,370 on the old incremental guides (`route_8`); later passes in the record | `route_9` |
 | DRC | no rule beyond a stock block's | 13 rules | not run | |
 | LVS | clean | 4,795 shorts | not run | |
 | Static IR drop | 2.5% per rail (17.5 mV), the block's share of 3% | VSS 5.25%, VDD 3.21% | not run; the flow's own estimate with the present grid on `signoff_3`'s routed database is VSS 2.18%, VDD 2.07% | `ir_7` |
 | Power grid check (`grid`) | connected, no unreached pin | passed | passed on the present grid | `ir_a` |
-| Port registers against the mean clock arrival | 59 ps | 184.0 ps, and 354.6 ps of clock slew at TT | not measured; clock branch means 681 to 707 ps at SS after the trim at global route (estimate) | `grt_19` |
-| Macro clock pins against the register mean (own check) | 59 ps | 201.0 ps, extracted | -12 to +18 ps at SS and FF at global route before the repair stage (estimate) | `grt_19` |
+| Port registers against the mean clock arrival | 59 ps | 184.0 ps, and 354.6 ps of clock slew at TT | not measured; clock branch means 650 to 693 ps at SS after the trim at global route, and the aligner's spare register (a port register of `hc_`) 96 ps before the mean after the repair stage (estimate) | `grt_20`, `grt_rep_11` |
+| Macro clock pins against the register mean (own check) | 59 ps | 201.0 ps, extracted | not measured | |
 | Receive beats | >= 95% | 96.9% | 96.9% | bench `workload` |
 | Send beats | >= 95% | 98.0% | 98.0% | bench `workload` |
 | Read Request last beat to host descriptor | <= 10 cycles | 10 | 10 | bench `workload`, `requests` |
 | Pass-through latency | exactly 2 | 2 | 2 | bench `workload`, `passthrough` |
-| SLVT share (own check) | <= 28% of instances | 5.55% | 6.57% of 199,721 instances | `grt_rep_10` |
-| Starting utilization (own check) | 46% | 45.7% | 46.7% | `rtl_24` |
+| SLVT share (own check) | <= 28% of instances | 5.55% | not measured (6.57% of 199,721 instances on the RTL before, `grt_rep_10`) | |
+| Starting utilization (own check) | 46% | 45.7% | 46.7% | `rtl_25` |
 | Scan shift through every chain (own check) | every chain | 17 of 17 | not run on the present netlist | |
 | Control outputs known after reset, four-state (own check) | every one | 16 of 16 | 16 of 16 on the RTL | CI |
-| Size | cells at most 314,000 | 157,697 cells after synthesis | 162,746 cells after synthesis | `rtl_24` |
-| Die area (frozen outline) | 79,750 to 79,751 um2 | 79,751 um2 | 79,751 um2 | `rtl_24` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | CI at `4c0b477` |
-| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 99.1%, 97.9% | CI at `4c0b477` |
+| Size | cells at most 314,000 | 157,697 cells after synthesis | 162,518 cells after synthesis | `rtl_25` |
+| Die area (frozen outline) | 79,750 to 79,751 um2 | 79,751 um2 | 79,751 um2 | `rtl_25` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | CI at `df17473` |
+| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 99.1%, 97.9% | CI at `df17473` |
 
 ## State
 
@@ -76,13 +77,16 @@ Closed:
   of eleven runs, with mutants and coverage in CI. The two mutant survivors of
   the first draw are proved equivalent by SymbiYosys (`make formal`,
   `runs/mutants.rst`).
-- The RTL mends of `733cd59`, `2703c33` and `769ce30`, each with a testbench
-  case that failed before it (`runs/closure_run_h.rst`,
-  `runs/closure_run_j.rst`): a completion with the tag of a descriptor not yet
-  taken on `hrd_` is dropped with event 6 (but see Open), a QP_CONFIG write
-  that raises ORD
-  grants the waiting post, no FPDU taken on `rx_` before a close acts on the
-  reopened QP, and an IRD release waits at most 8 cycles behind other events.
+- The RTL mends of `733cd59`, `2703c33`, `769ce30` and `0307dbd`, each with a
+  testbench case that failed before it (`runs/closure_run_h.rst`,
+  `runs/closure_run_j.rst`, `runs/formal_stray_window.rst`): a QP_CONFIG
+  write that raises ORD grants the waiting post, no FPDU taken on `rx_`
+  before a close acts on the reopened QP, an IRD release waits at most 8
+  cycles behind other events, and a completion is judged by the descriptors
+  taken on `hrd_` before its own first beat, wherever that beat waits, so one
+  that comes before its descriptor is dropped with event 6. The last is also
+  proved by `make formal` (`tests/formal/stray_window`). These are RTL results
+  only, until a finished layout carries them (see Open).
 - In shift, `scan_en` is timed against both clocks with the 5 ns scan budget,
   so every SE pin and clock gate test enable has setup and hold against its
   own clock (`scripts/check_scan_enable.tcl` in CI).
@@ -102,22 +106,14 @@ Closed:
   `runs/handoff_views.rst`), each tried on the routed test database of
   `signoff_3`.
 - CI (`bash .ci/run` from a clean clone with an empty HOME) at commit
-  `4c0b477`: 10 passed, 1 failed, the failure being the listed miss
-  `stray_window` (see Open), with mutants 28 of 30 and 19 of 20 in control and
-  coverage 99.1% of lines and 97.9% of branches.
+  `df17473`: 11 passed, 0 failed, with mutants 28 of 30 and 19 of 20 in
+  control and coverage 99.1% of lines and 97.9% of branches.
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
-- A completion whose first beat is taken on `hc_` while its descriptor still
-  waits on `hrd_` is matched and sent as payload if the aligner's input
-  register is held (a packet's tail beat or a full staging write skid) and
-  `hrd_` takes the descriptor during that wait, or if both transfers happen at
-  the same edge. The rule of Host read completions asks for a drop with event
-  6. `make formal-stray-window` fails on the present RTL (BMC steps 8 and 4,
-  `runs/formal_stray_window.rst`) and runs in CI as a listed miss. The RTL is
-  not mended yet, and the interface document does not yet say whether a
-  descriptor taken at the completion's own edge counts as outstanding. The
-  mend changes the RTL, so the layout run of the present RTL will be made
-  again after it.
+- No finished layout carries the RTL mends of `733cd59`, `2703c33`, `769ce30`
+  and `0307dbd`, or the `shift` constraints of `2703c33`. The last finished
+  layout is that of `signoff_3` (commit `14ad307`), so none of these counts
+  as done, and `scan_en`'s paths in `shift` have no routed timing result.
 - `sundress_rre:constrained:crossings/shift` and its early row are `tool:`
   rows. The check counts the pairing of `scan_en`'s delay on one clock with
   the other clock's SE pins as a crossing without a bound, although each pin
@@ -126,21 +122,17 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   the same. `scripts/check_scan_enable.tcl` stands in for it in CI (it fails
   with the `reg_clk` delay left out or the cut removed). The design cannot
   reach SIGNOFF PASS while the command judges the pairing this way.
-- Layout of the present RTL (`runs/closure_run_j.rst`,
-  `runs/closure_run_k.rst`): 162,746 cells after synthesis, placement repair
-  met at its 50 ps margin (`rtl_24`), the tree stage at WNS -29.1 ps and hold
-  -26.4 ps (`cts_24`), the global route with no overflow at -234.8 ps
-  (`grt_19`), and the repair on it to +0.1 ps and hold +5.0 ps, which read
-  -68.0 ps and hold -43.9 ps once the changed nets are routed (`grt_trial_c`).
-  That stage now ends with its incremental route and accepts its overflow (4
-  edges on M2), because a whole global route there routes the clock nets again
-  and spreads the clock branch means from 681 to 707 ps to 644 to 790 ps
-  (`grt_rep_10`). The first router pass on that database (`route_8`) left
-  158,370 violations, twice as many as on whole-route guides, so the next run
-  needs a whole global route of the data nets that keeps the clock nets'
-  wires.
-  The repair after routing, the reroute, DRC, LVS, the routed IR drop and the
-  own checks on a routed database are not done, and the databases lie in the
+- Layout of the present RTL (`runs/closure_run_l.rst`): 162,518 cells after
+  synthesis, placement repair met at its 50 ps margin (`rtl_25`), the tree
+  stage at -47.4 ps and hold -12.6 ps (`cts_25`), the global route with no
+  overflow at -135.6 ps (`grt_20`), and the repair stage at -74.1 ps, TNS
+  -5.5 ns and hold -20.6 ps on its incremental route (`grt_rep_11`). The data
+  nets then get guides from a whole global route while the clock nets keep
+  their trimmed routes, and the router's first pass left 85,047 violations in
+  36 minutes (`route_9`), against 158,370 on the incremental guides. The
+  detailed route had not converged at this commit. The repair after routing,
+  the reroute, the final stage, DRC, LVS, the routed IR drop and the own
+  checks on a routed database are not done, and the databases lie in the
   build folder of this machine only.
 - No whole `signoff run` since `signoff_3`, so every routed figure in
   `signoff/pending` is still that run's: setup, hold, output budget, slew,
@@ -170,8 +162,9 @@ RTL freeze: the RTL was frozen at commit `608eb43` (`runs/rtl_freeze.rst`).
 Each change since then names its reason in its commit: review weaknesses W1,
 W2, W4 and W6 (`dfd6c78`, `55e1912`, `e585dc6`, failing unit tests), the
 staging write path (`5b0e444`, the worst setup path of `signoff_3`), and the
-mends of `733cd59`, `2703c33` and `769ce30` (failing testbench cases, and for
-`769ce30` a weakness found by reading the RTL). A further RTL change needs a
+mends of `733cd59`, `2703c33`, `769ce30` and `0307dbd` (failing testbench
+cases, for `769ce30` a weakness found by reading the RTL, and for `0307dbd` a
+failing formal check). A further RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
 
@@ -192,7 +185,7 @@ where they are installed (`$PDK_ROOT`, `$FLOW_HOME/platforms/asap7`).
 | `make bench` | the top-level testbench, all runs |
 | `make unit` | the unit tests |
 | `make unit-no-read`, `make unit-close-ack` | the tests of review weaknesses W4 and W6 (both pass) |
-| `make formal` | the SymbiYosys proofs that two surviving mutants change no output |
+| `make formal` | the SymbiYosys proofs that two surviving mutants change no output, of the bound on `hc_tready` drops, and that a completion is matched exactly when its descriptor was taken before its first beat |
 | `make -C tests/unit/ord_engine reopen` | the test of review weakness W2 (a late response-last event after a QP close and reopen); `make unit` also runs the test of the ordering engine with `ort_match` (`tests/unit/late_completion`) |
 | `make model` | both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place_repair`, `cts`, `global_route`, `global_route_repair`, `route`, `route_repair`, `reroute`, `final` | the flow, one OpenROAD session per stage, databases in `build/sundress_rre/` (`DROUTE_END_ITER=N` caps the router's passes, `FINAL_FROM=route` skips the repair stages); `route` and `reroute` save every router pass and resume a stopped route from the last one |
