@@ -82,7 +82,8 @@ Detailed route
 --------------
 
 ``route_9`` routes those guides at eight threads. The first pass took 36
-minutes (route_8 took 98) at a peak of 47.8 GB with 5 GB swapped, and left
+minutes (route_8 took 98) at a peak of 47.8 GB, with up to 13 GB swapped in
+the passes after it, and left
 85,047 violations, against 158,370 in ``route_8`` and 79,408 in ``route_5``::
 
    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -94,11 +95,58 @@ minutes (route_8 took 98) at a peak of 47.8 GB with 5 GB swapped, and left
    eolKeepOut           0      0  21300      0   5059      0   4657      0    861      0    183      0     48
 
 So the guides, and not the RTL, had doubled the router's work, and the kept
-clock routes do not bring it back.
+clock routes do not bring it back. The later passes went as follows, each
+saved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 85,047
+     - 36
+   * - 1
+     - 25,811
+     - 45
+   * - 2
+     - 22,941
+     - 32
+   * - 3
+     - 10,315
+     - 23
+   * - 4
+     - 8,319
+     - 13
+   * - 5
+     - 7,497
+     - 11
+   * - 6
+     - 6,786
+     - 11
+
+After pass 6 the markers are spread over M2 to M5, mostly end-of-line
+keep-out (3,089) and shorts (1,879)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    292      0    216      0     19      0     12      0
+   EOL                  0    226      0    233      0    150      0     70      0     12      0      5
+   Metal Spacing        0    121      0    242      0     79      0     60      0     12      0      5
+   Short                0    643     64    555     12    386     12    141      3     50      3     10
+   eolKeepOut           0    882      0    787      0    985      0    345      0     75      0     15
+
+From pass 3 on each pass removes only about a tenth of what is left, so the
+route would need many more passes at this rate. It was stopped after pass 6
+(about 3 hours in) to leave the session time for CI, and the passes stay
+saved under the stage's key, so ``make route`` with the same inputs resumes
+from pass 6 on this machine. Where the markers cluster was not looked at.
 
 Not run or not checked
 ----------------------
 
+* The detailed route did not finish (6,786 violations after pass 6).
 * The repair after routing, the reroute, the final stage, the views, DRC,
   LVS, the routed IR drop, the own checks on a routed database and the whole
   ``signoff run`` have not run on this layout.

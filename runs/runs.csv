@@ -157,4 +157,4 @@ rtl_25,RTL 0307dbd flow f6ce603,placement repair to the 50 ps margin (placement 
 cts_25,RTL 0307dbd flow f6ce603,tree stage of rtl_25 (branch means 498 to 657 ps then 639 to 655 ps with 3649 trim buffers; 4768 and 929 hold buffers),,30770,345.87 x 230.58,46.7,-47.4,-127,-12.6,,,,19.2,closure_run_l.rst
 grt_20,RTL 0307dbd flow f6ce603,global route stage of cts_25 (no overflow; M2 50.7% and M7 7.0%; trim rounds 615 to 668 then 650 to 693 ps with 1073 buffers; worst u_tx_egress.header[73]),,30770,345.87 x 230.58,46.7,-135.6,-95362,-28.6,0,,,22.3,closure_run_l.rst
 grt_rep_11,RTL 0307dbd flow f6ce603,global_route_repair stage on grt_20 (2418 buffers for slew; setup and one hold buffer on its incremental route with no overflow; then a whole global route for the data nets' guides with no overflow while 10217 clock nets keep 214851 guides; worst hc_tdata[118] into the aligner's spare register behind three hold cells),,30770,345.87 x 230.58,46.7,-74.1,-5457,-20.6,0,,,46.8,closure_run_l.rst
-route_9,RTL 0307dbd flow f6ce603,detailed route of grt_rep_11 at eight threads (first pass 85047 violations in 36 minutes at a peak of 47.8 GB with 5 GB swapped; M2 eolKeepOut 21300 and shorts 9272),,30770,345.87 x 230.58,46.7,,,,0,85047,,42,closure_run_l.rst
+route_9,RTL 0307dbd flow f6ce603,detailed route of grt_rep_11 at eight threads (first pass 85047 violations in 36 minutes at a peak of 47.8 GB; then 25811 22941 10315 8319 7497 and 6786 after pass 6; stopped there with every pass saved),,30770,345.87 x 230.58,46.7,,,,0,6786,,181,closure_run_l.rst

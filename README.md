@@ -44,7 +44,7 @@ timing, power and IR figure rests on the kit's typical-only SRAM views derated
 | `scan_en` in `shift` at SS and FF | slack >= 0 | not timed (held constant) | no routed result; timed on placements only by `scripts/check_scan_enable.tcl` | CI |
 | Slew and capacitance | Liberty and SDC limits | 6,488 slew pins at SS, 4 capacitance pins | 210 slew pins, no capacitance pin, after the repair stage (estimate) | `grt_rep_11` |
 | Routing overflow | none before detailed routing | 0 | 0, both on the repair stage's incremental route and on the whole route that gives the data nets their guides | `grt_rep_11` |
-| Detailed routing | no violation | 62,210 router markers after one pass | 85,047 after the first pass, against 158,370 on the old incremental guides (`route_8`); later passes in the record | `route_9` |
+| Detailed routing | no violation | 62,210 router markers after one pass | 6,786 after seven passes (85,047 after the first, against 158,370 on the old incremental guides of `route_8`); stopped, not finished | `route_9` |
 | DRC | no rule beyond a stock block's | 13 rules | not run | |
 | LVS | clean | 4,795 shorts | not run | |
 | Static IR drop | 2.5% per rail (17.5 mV), the block's share of 3% | VSS 5.25%, VDD 3.21% | not run; the flow's own estimate with the present grid on `signoff_3`'s routed database is VSS 2.18%, VDD 2.07% | `ir_7` |
@@ -129,8 +129,9 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   -5.5 ns and hold -20.6 ps on its incremental route (`grt_rep_11`). The data
   nets then get guides from a whole global route while the clock nets keep
   their trimmed routes, and the router's first pass left 85,047 violations in
-  36 minutes (`route_9`), against 158,370 on the incremental guides. The
-  detailed route had not converged at this commit. The repair after routing,
+  36 minutes (`route_9`), against 158,370 on the incremental guides. Six more
+  passes brought it to 6,786, each of the last removing about a tenth, and it
+  was stopped there, not finished. The repair after routing,
   the reroute, the final stage, DRC, LVS, the routed IR drop and the own
   checks on a routed database are not done, and the databases lie in the
   build folder of this machine only.
