@@ -61,8 +61,8 @@ timing, power and IR figure rests on the kit's typical-only SRAM views derated
 | Control outputs known after reset, four-state (own check) | every one | 16 of 16 | 16 of 16 on the RTL | CI |
 | Size | cells at most 314,000 | 157,697 cells after synthesis | 162,518 cells after synthesis | `rtl_25` |
 | Die area (frozen outline) | 79,750 to 79,751 um2 | 79,751 um2 | 79,751 um2 | `rtl_25` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | CI at `df17473` |
-| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 99.1%, 97.9% | CI at `df17473` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | CI at `c87b844` |
+| Coverage (lines, branches) | 90% | 98.9%, 98.0% | 99.1%, 97.9% | CI at `c87b844` |
 
 ## State
 
@@ -106,7 +106,7 @@ Closed:
   `runs/handoff_views.rst`), each tried on the routed test database of
   `signoff_3`.
 - CI (`bash .ci/run` from a clean clone with an empty HOME) at commit
-  `df17473`: 11 passed, 0 failed, with mutants 28 of 30 and 19 of 20 in
+  `c87b844`: 11 passed, 0 failed, with mutants 28 of 30 and 19 of 20 in
   control and coverage 99.1% of lines and 97.9% of branches.
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
